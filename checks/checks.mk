@@ -18,13 +18,16 @@ CHECK_KIT_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 CHECK_LEFS_rsq_egress = $(CHECK_KIT_LEFS)
 CHECK_LEFS_rsq_top = $(CHECK_KIT_LEFS) $(EGRESS_LEF)
 
+# routed partition for the top's M6 wires, always the final stage from which the abstract is made
+CHECK_PARTITION_DEF_rsq_top = $(or $(DEF_rsq_egress),$(BUILD)/rsq_egress/final.def)
+
 CHECK_ENV = CHECK_CHANNEL_LIMIT=$(CHANNEL_LIMIT) CHECK_HOLD_LIMIT=$(HOLD_AREA_LIMIT) CHECK_SLVT_LIMIT=$(SLVT_LIMIT)
 
 # one check on one level, judged against the pending list
 define run_check
 @mkdir -p $(CHECKS_DIR)
 @$(CHECK_ENV) CHECK_LEVEL=$(2) CHECK_DEF=$(call check_def,$(2)) CHECK_LEFS="$(CHECK_LEFS_$(2))" \
-CHECK_SETTINGS=$(SETTINGS_$(2)) CHECK_UTIL_LIMIT=$(UTIL_LIMIT_$(2)) \
+CHECK_SETTINGS=$(SETTINGS_$(2)) CHECK_UTIL_LIMIT=$(UTIL_LIMIT_$(2)) CHECK_PARTITION_DEF=$(CHECK_PARTITION_DEF_$(2)) \
 $(CHECK_TOOL) checks/$(1).tcl > $(CHECKS_DIR)/$(1)_$(2).log 2>&1 || true
 @python3 checks/pending.py $(1) $(2) $(CHECKS_DIR)/$(1)_$(2).log
 endef

@@ -572,9 +572,420 @@ proc covered_tracks {shapes area tracks first pitch keep_out} {
   return $covered
 }
 
+# orientation of a rectangle about the origin, in the database's names
+proc orient_rect {orient rect} {
+  lassign $rect x0 y0 x1 y1
+  switch $orient {
+    R0 { return $rect }
+    R90 { return [list [expr {-$y1}] $x0 [expr {-$y0}] $x1] }
+    R180 { return [list [expr {-$x1}] [expr {-$y1}] [expr {-$x0}] [expr {-$y0}]] }
+    R270 { return [list $y0 [expr {-$x1}] $y1 [expr {-$x0}]] }
+    MX { return [list $x0 [expr {-$y1}] $x1 [expr {-$y0}]] }
+    MY { return [list [expr {-$x1}] $y0 [expr {-$x0}] $y1] }
+    MXR90 { return [list $y0 $x0 $y1 $x1] }
+    MYR90 { return [list [expr {-$y1}] [expr {-$x1}] [expr {-$y0}] [expr {-$x0}]] }
+  }
+  error "unknown orientation $orient"
+}
+
+proc move_rect {rect dx dy} {
+  lassign $rect x0 y0 x1 y1
+  return [list [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
+}
+
+# the placement of a partition as an orientation and the shift that follows it, from the partition's own frame
+proc partition_frame {inst} {
+  set master [$inst getMaster]
+  set orient [$inst getOrient]
+  lassign [orient_rect $orient [list 0 0 [$master getWidth] [$master getHeight]]] ox oy
+  lassign [box_of [$inst getBBox]] px py
+  return [list $orient [expr {$px - $ox}] [expr {$py - $oy}]]
+}
+
+proc to_top {frame rect} {
+  lassign $frame orient dx dy
+  return [move_rect [orient_rect $orient $rect] $dx $dy]
+}
+
+proc to_partition {frame rect} {
+  lassign $frame orient dx dy
+  set inverse [dict get {R0 R0 R90 R270 R180 R180 R270 R90 MX MX MY MY MXR90 MXR90 MYR90 MYR90} $orient]
+  return [orient_rect $inverse [move_rect $rect [expr {-$dx}] [expr {-$dy}]]]
+}
+
+proc rect_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max(0, max($ax0, $bx0) - min($ax1, $bx1))}]
+  set dy [expr {max(0, max($ay0, $by0) - min($ay1, $by1))}]
+  return [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+}
+
+# DEF via definitions: routing layers and M6 shapes about the via origin, in DEF units
+proc def_vias {section} {
+  set tech [ord::get_db_tech]
+  set vias [dict create]
+  foreach statement [split $section ";"] {
+    set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $statement]]
+    if {[lindex $tokens 0] ne "-"} {
+      continue
+    }
+    set name [lindex $tokens 1]
+    set layers {}
+    set rects {}
+    set rule [dict create ROWCOL {1 1} ORIGIN {0 0} OFFSET {0 0 0 0}]
+    set count [llength $tokens]
+    for {set index 2} {$index < $count} {incr index} {
+      if {[lindex $tokens $index] ne "+"} {
+        continue
+      }
+      set keyword [lindex $tokens [incr index]]
+      switch $keyword {
+        RECT - POLYGON {
+          set layer [lindex $tokens [incr index]]
+          set numbers {}
+          for {incr index} {$index < $count && [lindex $tokens $index] ne "+"} {incr index} {
+            if {[string is integer -strict [lindex $tokens $index]]} {
+              lappend numbers [lindex $tokens $index]
+            } elseif {[lindex $tokens $index] eq "MASK"} {
+              incr index
+            }
+          }
+          incr index -1
+          set xs [lmap {x y} $numbers { set x }]
+          set ys [lmap {x y} $numbers { set y }]
+          lappend layers $layer
+          lappend rects $layer [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+        }
+        VIARULE {
+          incr index
+        }
+        CUTSIZE - CUTSPACING - ROWCOL - ORIGIN {
+          dict set rule $keyword [lrange $tokens $index+1 $index+2]
+          incr index 2
+        }
+        LAYERS {
+          dict set rule LAYERS [lrange $tokens $index+1 $index+3]
+          incr index 3
+        }
+        ENCLOSURE - OFFSET {
+          dict set rule $keyword [lrange $tokens $index+1 $index+4]
+          incr index 4
+        }
+        PATTERN {
+          incr index
+        }
+      }
+    }
+    # a generated via: the cut array, enclosed on each metal layer, then moved by its offsets
+    if {[dict exists $rule LAYERS]} {
+      foreach key {CUTSIZE CUTSPACING ENCLOSURE} {
+        if {![dict exists $rule $key]} {
+          error "via $name has LAYERS but no $key"
+        }
+      }
+      lassign [dict get $rule CUTSIZE] cut_x cut_y
+      lassign [dict get $rule CUTSPACING] space_x space_y
+      lassign [dict get $rule ROWCOL] rows columns
+      lassign [dict get $rule ORIGIN] origin_x origin_y
+      set width [expr {$columns * $cut_x + ($columns - 1) * $space_x}]
+      set height [expr {$rows * $cut_y + ($rows - 1) * $space_y}]
+      lassign [dict get $rule LAYERS] bottom cut top
+      foreach layer [list $bottom $top] {enclosure_x enclosure_y} [dict get $rule ENCLOSURE] \
+          {offset_x offset_y} [dict get $rule OFFSET] {
+        set half_x [expr {($width + 1) / 2 + $enclosure_x}]
+        set half_y [expr {($height + 1) / 2 + $enclosure_y}]
+        set shift_x [expr {$origin_x + $offset_x}]
+        set shift_y [expr {$origin_y + $offset_y}]
+        lappend layers $layer
+        lappend rects $layer [list [expr {$shift_x - $half_x}] [expr {$shift_y - $half_y}] \
+          [expr {$shift_x + $half_x}] [expr {$shift_y + $half_y}]]
+      }
+    }
+    set routing {}
+    foreach layer [lsort -unique $layers] {
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer ne "NULL" && [$tech_layer getType] eq "ROUTING"} {
+        lappend routing $layer
+      }
+    }
+    set m6 [lmap {layer rect} $rects {
+      if {$layer ne "M6"} {
+        continue
+      }
+      set rect
+    }]
+    dict set vias $name [dict create layers $routing m6 $m6 scaled 0]
+  }
+  return $vias
+}
+
+# a via of the partition's routing, from the DEF or the technology, with its M6 shapes in database units
+proc partition_via {name} {
+  if {[dict exists $::partition_vias $name]} {
+    set via [dict get $::partition_vias $name]
+    if {![dict get $via scaled]} {
+      dict set via m6 [lmap rect [dict get $via m6] { lmap value $rect { expr {$value * $::partition_scale} } }]
+      dict set via scaled 1
+      dict set ::partition_vias $name $via
+    }
+    return $via
+  }
+  set tech_via [[ord::get_db_tech] findVia $name]
+  if {$tech_via eq "NULL"} {
+    error "via $name is defined neither in the partition's DEF nor in the technology"
+  }
+  set m6 {}
+  foreach box [$tech_via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend m6 [box_of $box]
+    }
+  }
+  set via [dict create layers [list [[$tech_via getBottomLayer] getName] [[$tech_via getTopLayer] getName]] \
+    m6 $m6 scaled 1]
+  dict set ::partition_vias $name $via
+  return $via
+}
+
+# a routing statement's M6 shapes: wire segments with their end extensions, patches and via pads
+proc path_shapes {tokens width rule_widths} {
+  set default_width $width
+  set layer [lindex $tokens 0]
+  set shapes {}
+  set last {}
+  set virtual 0
+  set scale $::partition_scale
+  set count [llength $tokens]
+  for {set index 1} {$index < $count} {incr index} {
+    set token [lindex $tokens $index]
+    switch -- $token {
+      ( {
+        set end [lsearch -start $index -exact $tokens )]
+        set values [lrange $tokens $index+1 $end-1]
+        set index $end
+        lassign $values x y extension
+        if {$x eq "*"} {
+          set x [lindex $last 0]
+        } else {
+          set x [expr {$x * $scale}]
+        }
+        if {$y eq "*"} {
+          set y [lindex $last 1]
+        } else {
+          set y [expr {$y * $scale}]
+        }
+        set extension [expr {$extension eq "" ? $width / 2 : $extension * $scale}]
+        set point [list $x $y $extension]
+        if {$last ne "" && !$virtual && $layer eq "M6"} {
+          lassign $last lx ly le
+          set half [expr {$width / 2}]
+          if {$ly == $y} {
+            lassign [expr {$lx <= $x ? [list $lx $le $x $extension] : [list $x $extension $lx $le]}] a ea b eb
+            lappend shapes [list [expr {$a - $ea}] [expr {$y - $half}] [expr {$b + $eb}] [expr {$y + $half}]]
+          } elseif {$lx == $x} {
+            lassign [expr {$ly <= $y ? [list $ly $le $y $extension] : [list $y $extension $ly $le]}] a ea b eb
+            lappend shapes [list [expr {$x - $half}] [expr {$a - $ea}] [expr {$x + $half}] [expr {$b + $eb}]]
+          } else {
+            lappend shapes [list [expr {min($lx, $x) - $half}] [expr {min($ly, $y) - $half}] \
+              [expr {max($lx, $x) + $half}] [expr {max($ly, $y) + $half}]]
+          }
+        }
+        set last $point
+        set virtual 0
+      }
+      VIRTUAL {
+        set virtual 1
+      }
+      MASK - STYLE {
+        incr index
+      }
+      TAPER {
+        set width $default_width
+      }
+      TAPERRULE {
+        set rule [lindex $tokens [incr index]]
+        set width [expr {[dict exists $rule_widths $rule] ? [dict get $rule_widths $rule] : $default_width}]
+      }
+      RECT {
+        set values [lrange $tokens $index+2 $index+5]
+        incr index 6
+        if {$layer eq "M6"} {
+          lassign $last x y
+          lassign $values x0 y0 x1 y1
+          lappend shapes [list [expr {$x + $x0 * $scale}] [expr {$y + $y0 * $scale}] \
+            [expr {$x + $x1 * $scale}] [expr {$y + $y1 * $scale}]]
+        }
+      }
+      default {
+        set via [partition_via $token]
+        set orient R0
+        set next [lindex $tokens $index+1]
+        if {$next in {N S E W FN FS FE FW}} {
+          set orient [dict get {N R0 W R90 S R180 E R270 FN MY FE MYR90 FS MX FW MXR90} $next]
+          incr index
+        }
+        lassign $last x y
+        foreach rect [dict get $via m6] {
+          lappend shapes [move_rect [orient_rect $orient $rect] $x $y]
+        }
+        set layers [dict get $via layers]
+        set layer [expr {$layer eq [lindex $layers 0] ? [lindex $layers end] : [lindex $layers 0]}]
+      }
+    }
+  }
+  return $shapes
+}
+
+# routed M6 wires and via pads of the partition, in its own frame (die corner at the origin), binned by area
+# The DEF is read as text, since the database already holds the top and the abstract does not carry these wires.
+proc read_partition_def {} {
+  set file [argument CHECK_PARTITION_DEF]
+  if {![file isfile $file] || ![file readable $file]} {
+    error "cannot read $file"
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+
+  set nets_start [string first "\nNETS " $text]
+  set nets_end [string first "\nEND NETS" $text [expr {max(0, $nets_start)}]]
+  if {$nets_start < 0 || $nets_end < 0} {
+    error "$file has no NETS section"
+  }
+  set header_end [string first "\nCOMPONENTS " $text]
+  if {$header_end < 0 || $header_end > $nets_start} {
+    set header_end $nets_start
+  }
+  set header "\n[string range $text 0 $header_end]"
+  if {![regexp {\n\s*DESIGN\s+(\S+)\s*;} $header -> design]} {
+    error "$file names no design"
+  }
+  set master [[ord::get_db] findMaster $design]
+  if {$master eq "NULL" || ![$master isBlock]} {
+    error "$file holds $design, which is not a block of the top"
+  }
+  set ::partition_master $master
+  if {![regexp {\n\s*UNITS\s+DISTANCE\s+MICRONS\s+([0-9]+)\s*;} $header -> units] || $::dbu % $units != 0} {
+    error "$file gives no distance units that [microns 1] um divides"
+  }
+  set ::partition_scale [expr {$::dbu / $units}]
+  if {![regexp {\n\s*DIEAREA\s+([^;]*);} $header -> points]} {
+    error "$file has no DIEAREA"
+  }
+  set numbers [regexp -all -inline -- {-?[0-9]+} $points]
+  set xs [lmap {x y} $numbers { expr {$x * $::partition_scale} }]
+  set ys [lmap {x y} $numbers { expr {$y * $::partition_scale} }]
+  set die_x [tcl::mathfunc::min {*}$xs]
+  set die_y [tcl::mathfunc::min {*}$ys]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $die_x}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - $die_y}]
+  if {$width != [$master getWidth] || $height != [$master getHeight]} {
+    error "$file has a die of [microns $width] x [microns $height] um, the abstract of $design\
+      [microns [$master getWidth]] x [microns [$master getHeight]] um"
+  }
+
+  set tech_layer [[ord::get_db_tech] findLayer M6]
+  set rule_widths [dict create]
+  set rules_start [string first "\nNONDEFAULTRULES " $header]
+  if {$rules_start >= 0} {
+    foreach statement [split [string range $header $rules_start [string first "\nEND NONDEFAULTRULES" $header]] ";"] {
+      if {[regexp -- {-\s+(\S+)} $statement -> rule] && [regexp {\mLAYER\s+M6\s+WIDTH\s+([0-9]+)} $statement -> rule_width]} {
+        dict set rule_widths $rule [expr {$rule_width * $::partition_scale}]
+      }
+    }
+  }
+  set ::partition_vias [dict create]
+  set vias_start [string first "\nVIAS " $header]
+  if {$vias_start >= 0} {
+    set ::partition_vias [def_vias [string range $header $vias_start+6 [string first "\nEND VIAS" $header]]]
+  }
+
+  # only the paths that name M6 or a via with an M6 shape can leave a shape on M6
+  set names [list M6]
+  dict for {name via} $::partition_vias {
+    if {[llength [dict get $via m6]] > 0} {
+      lappend names $name
+    }
+  }
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[lsearch -exact [lmap box [$via getBoxes] { [$box getTechLayer] getName }] M6] >= 0} {
+      lappend names [$via getName]
+    }
+  }
+  set touch "\\m([join [lmap name [lsort -unique $names] { regsub -all {[][{}()*+?.\\^$|]} $name {\\&} }] |])\\M"
+
+  set ::partition_shapes {}
+  set default_width [$tech_layer getWidth]
+  foreach statement [split [string range $text $nets_start+6 $nets_end] ";"] {
+    if {![regexp $touch $statement]} {
+      continue
+    }
+    regsub -all -line {(^|\s)#.*$} $statement {} statement
+    if {![regexp {^\s*-\s+(\S+)} $statement -> net]} {
+      continue
+    }
+    set width $default_width
+    if {[regexp {\mNONDEFAULTRULE\s+(\S+)} $statement -> rule] && [dict exists $rule_widths $rule]} {
+      set width [dict get $rule_widths $rule]
+    }
+    foreach routing [regexp -all -inline {\m(?:ROUTED|FIXED|COVER|NOSHIELD)\s[^+]*} $statement] {
+      regsub {^\S+} $routing {} routing
+      foreach path [split [regsub -all {\sNEW\s} $routing \x01] \x01] {
+        if {![regexp $touch $path]} {
+          continue
+        }
+        set tokens [regexp -all -inline {\S+} [string map {( " ( " ) " ) "} $path]]
+        foreach rect [path_shapes $tokens $width $rule_widths] {
+          lappend ::partition_shapes $net [move_rect $rect [expr {-$die_x}] [expr {-$die_y}]]
+        }
+      }
+    }
+  }
+
+  set ::partition_bin 2000
+  set ::partition_bins [dict create]
+  set index 0
+  foreach {net rect} $::partition_shapes {
+    lassign $rect x0 y0 x1 y1
+    for {set by [expr {$y0 / $::partition_bin}]} {$by <= $y1 / $::partition_bin} {incr by} {
+      for {set bx [expr {$x0 / $::partition_bin}]} {$bx <= $x1 / $::partition_bin} {incr bx} {
+        dict lappend ::partition_bins "$bx $by" $index
+      }
+    }
+    incr index 2
+  }
+}
+
+# partition shapes, in the partition's frame, that come closer than spacing to a rectangle in that frame
+proc partition_neighbours {rect spacing} {
+  lassign $rect x0 y0 x1 y1
+  set found {}
+  set seen [dict create]
+  for {set by [expr {($y0 - $spacing) / $::partition_bin}]} {$by <= ($y1 + $spacing) / $::partition_bin} {incr by} {
+    for {set bx [expr {($x0 - $spacing) / $::partition_bin}]} {$bx <= ($x1 + $spacing) / $::partition_bin} {incr bx} {
+      if {![dict exists $::partition_bins "$bx $by"]} {
+        continue
+      }
+      foreach index [dict get $::partition_bins "$bx $by"] {
+        if {[dict exists $seen $index]} {
+          continue
+        }
+        dict set seen $index 1
+        set shape [lindex $::partition_shapes $index+1]
+        if {[rect_gap $rect $shape] < $spacing} {
+          lappend found [lindex $::partition_shapes $index] $shape
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The partition's abstract, the top's obstructions of the partition's own tracks and the top's special wires must
 # leave every third M6 track free over each partition. The top's routed signal wires are the users of those
-# tracks, so they do not count against them; each must keep off every track that the partition's shapes cover.
+# tracks, so they do not count against them; each must keep off every track that the partition's shapes cover,
+# and by the M6 spacing off the partition's own routed M6 wires.
 proc check_top_tracks {settings} {
   if {![check_bus_settings $settings]} {
     return
@@ -653,6 +1064,36 @@ proc check_top_tracks {settings} {
       fail reserved_tracks "u_egress_$index: top wires on $clashes M6 tracks that the partition covers, first $clash_example"
       incr wrong
     }
+
+    # the top's own M6 wires against the partition's routed M6 wires
+    if {[$inst getMaster] ne $::partition_master} {
+      error "u_egress_$index is a [[$inst getMaster] getName], the partition DEF holds [$::partition_master getName]"
+    }
+    set frame [partition_frame $inst]
+    set reach [list [expr {$px0 - $spacing}] [expr {$py0 - $spacing}] [expr {$px1 + $spacing}] [expr {$py1 + $spacing}]]
+    set near 0
+    set near_example ""
+    foreach {owner rect} $::bus_wires {
+      if {![overlaps $rect $reach]} {
+        continue
+      }
+      set local [to_partition $frame $rect]
+      set neighbours [partition_neighbours $local $spacing]
+      if {[llength $neighbours] == 0} {
+        continue
+      }
+      incr near
+      if {$near_example eq ""} {
+        lassign $neighbours net shape
+        set near_example "$owner at [box_text $rect], [format %.3f [expr {[rect_gap $local $shape] / $::dbu}]] um\
+          from the partition's net $net at [box_text [to_top $frame $shape]]"
+      }
+    }
+    if {$near > 0} {
+      fail reserved_tracks "u_egress_$index: top M6 shapes closer than [microns $spacing] um to the partition's routed\
+        M6 wires: $near, first $near_example"
+      incr wrong
+    }
     set best_phase 0
     set best_count [llength $tracks]
     for {set phase 0} {$phase < 3} {incr phase} {
@@ -680,7 +1121,8 @@ proc check_top_tracks {settings} {
   if {$wrong == 0} {
     pass reserved_tracks "every third M6 track free over each partition ([tcl::mathfunc::min {*}$counts] or more tracks),\
       top wires on [tcl::mathfunc::min {*}$uses] to [tcl::mathfunc::max {*}$uses] M6 tracks over a partition, none that\
-      the partition covers"
+      the partition covers and none within [microns $spacing] um of its [expr {[llength $::partition_shapes] / 2}]\
+      routed M6 shapes"
   }
 }
 
@@ -723,6 +1165,10 @@ if {[catch {read_layout} message]} {
 }
 if {[catch {read_settings} settings]} {
   fail input $settings
+  finish
+}
+if {$level eq "rsq_top" && [catch {read_partition_def} message]} {
+  fail input $message
   finish
 }
 puts "level $level, [llength [$db_block getInsts]] instances, die [box_text [box_of [$db_block getDieArea]]]"

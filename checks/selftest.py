@@ -3,6 +3,8 @@
 
 A correct layout must end in CHECK PASS, and a faulty one in CHECK FAIL with exactly the
 listed items failing. Limits and LEF files come from the environment, as for the real runs.
+Top cases read the partition's routed DEF tests/cases/checks_partition.def, and those of
+tests/cases/checks_partition_cases.txt name a partition DEF of their own.
 """
 
 import concurrent.futures
@@ -16,20 +18,26 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
 
-def read_cases():
+PARTITION_DEF = "checks_partition.def"
+
+
+def read_cases(list_name, with_partition):
     cases = []
-    for number, line in enumerate((CASES / "checks_cases.txt").read_text().splitlines(), 1):
+    width = 7 if with_partition else 6
+    for number, line in enumerate((CASES / list_name).read_text().splitlines(), 1):
         fields = line.split("#", 1)[0].split()
         if not fields:
             continue
-        if len(fields) != 6:
-            sys.exit(f"checks_cases.txt line {number}: expected 6 fields, found {len(fields)}")
+        if len(fields) != width:
+            sys.exit(f"{list_name} line {number}: expected {width} fields, found {len(fields)}")
+        if not with_partition:
+            fields.insert(5, PARTITION_DEF)
         cases.append(fields)
     return cases
 
 
 def run(case, tool, kit_lefs, partition_lef, log_dir):
-    check, level, layout, settings, limit, expected = case
+    check, level, layout, settings, limit, partition, expected = case
     environment = dict(os.environ)
     lefs = kit_lefs + ([partition_lef] if level == "rsq_top" else [])
     environment.update({
@@ -38,11 +46,14 @@ def run(case, tool, kit_lefs, partition_lef, log_dir):
         "CHECK_LEFS": " ".join(lefs),
         "CHECK_SETTINGS": "" if settings == "-" else str(CASES / settings),
         "CHECK_UTIL_LIMIT": "" if limit == "-" else limit,
+        "CHECK_PARTITION_DEF": str(CASES / partition) if level == "rsq_top" else "",
     })
     result = subprocess.run(tool + [str(ROOT / "checks" / f"{check}.tcl")], env=environment,
                             capture_output=True, text=True)
     output = result.stdout + result.stderr
     name = f"{check}_{level}_{pathlib.Path(layout).stem}_{pathlib.Path(settings).stem}_{limit}"
+    if partition != PARTITION_DEF:
+        name += f"_{pathlib.Path(partition).stem}"
     (log_dir / f"{name}.log").write_text(output)
 
     lines = [line for line in result.stdout.splitlines() if line.strip()]
@@ -53,7 +64,8 @@ def run(case, tool, kit_lefs, partition_lef, log_dir):
     else:
         good = verdict == "CHECK FAIL" and result.returncode != 0 and failed == sorted(expected.split(","))
     seen = ",".join(failed) if failed else verdict or f"no verdict, exit {result.returncode}"
-    return good, f"{check:9} {level:10} {layout:34} {settings:34} {limit:3} expected {expected}, got {seen}"
+    own = f" partition {partition}" if partition != PARTITION_DEF else ""
+    return good, f"{check:9} {level:10} {layout:34} {settings:34} {limit:3}{own} expected {expected}, got {seen}"
 
 
 def main():
@@ -65,7 +77,7 @@ def main():
     log_dir.mkdir(parents=True, exist_ok=True)
     partition_lef = str(CASES / "checks_partition.lef")
 
-    cases = read_cases()
+    cases = read_cases("checks_cases.txt", False) + read_cases("checks_partition_cases.txt", True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
         results = list(pool.map(lambda case: run(case, tool, kit_lefs, partition_lef, log_dir), cases))
     bad = 0
