@@ -12,10 +12,71 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
+# the port budgets' reference register is chosen again on the extracted routes
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
+
+# repair cells left without loads
+# Earlier placements moved the loads of a few rebuffering inverters to other drivers, so those inverters drive
+# nothing and their inputs still run to them (one such wire of 340 um broke the slew limit).
+set db_block [ord::get_db_block]
+set unloaded {}
+while 1 {
+  set found {}
+  foreach inst [$db_block getInsts] {
+    if {[$inst getSourceType] ne "TIMING" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set net [[lindex $outputs 0] getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    break
+  }
+  foreach inst $found {
+    lappend unloaded [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      # bus nets are held against repair, and stay held once the dead load is off them
+      set held_net [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      $iterm disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      $net setDoNotTouch $held_net
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+}
+puts "[llength $unloaded] unloaded repair cells removed: [lsort $unloaded]"
+
+# nets routed again
+# The sign-off DRC found V0 and M1 of unequal width (V0.M1.AUX.3) where the router had put two 7 nm M1 patches
+# beside a VIA12 over the V0 of a cell's pin on this net.
+foreach name {_34037_} {
+  set net [$db_block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # out_ready has a window of about 85 ps at the slow corner between the partition's setup and hold, so the hold
 # buffers of the earlier stages come out of its paths and the repair below puts back what the routes need
@@ -50,6 +111,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
+
+# out_ready goes from its input buffer straight into a partition, and its window is narrow: about 57 ps of setup
+# at SS, while the sign-off timing reads each partition's clock pin about 9 ps later than these routes give
+# (clock_tap_2 to u_egress_2/clk at FF) and its reference register 2 ps earlier. Each port whose hold misses a
+# budget tightened by that gap and a margin gets one HB1xp67 at its partition pin (about 15 ps at FF and 35 at
+# SS). Hold repair itself chose two cells or an HB2xp67 (60 ps at SS) there, which broke setup.
+set ready_hold_margin 15
+set ready_delay_cell HB1xp67_ASAP7_75t_R
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$ready_hold_margin}] [get_ports out_ready*]
+set ready_cells 0
+foreach pin [get_pins u_egress_*/out_ready] {
+  set path [find_timing_paths -path_delay min -through $pin]
+  if {[get_property $path slack] < $eco_hold_margin} {
+    set cell [insert_buffer -buffer_cell $ready_delay_cell -load_pins $pin -buffer_name ready_hold \
+      -net_name ready_hold_net]
+    set_dont_touch $cell
+    foreach iterm [[$db_block findInst [get_full_name $cell]] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr ready_cells
+  }
+}
+puts "out_ready: $ready_cells delay cells inserted"
+read_constraints
+
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_percent \
   -warn_on_max_buffer_count
 

@@ -13,6 +13,9 @@ check_placement -verbose
 save_stage final
 write_verilog -remove_cells [concat $fill_cells $tap_master] $build/final.v
 
-report_top_stage final extracted
+# the port budgets' reference register is chosen again once the routes are extracted
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_constraints
+report_top_stage final none
 report_bus_arrivals $build/final_bus_arrivals.rpt
 write_spef $build/final.spef
