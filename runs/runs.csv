@@ -24,3 +24,5 @@ top-route-2,rsq_top,full layout at the frozen outline,0.025,0.000,0.006,100,0,98
 flat-2,rsq_top,flat timing of both routed levels at the frozen outline (met),0.0007,0.000,0.0024,,0,,flat-2.rst
 signoff-4,rsq_egress,full sign-off with the reset run in the partition's bench (SIGNOFF PASS),0.035,0.000,0.012,,0,4071,signoff-4.rst
 top-signoff-2,rsq_top,full sign-off at the frozen outline (not complete; hold FF -8.5 ps; slew; one drc marker),0.047,0.000,-0.0085,100,0,9835,top-signoff-2.rst
+top-route-3,rsq_top,ECO on the routed database of top-route-2 (unloaded repair cells; out_ready hold; reset chain root),0.032,0.000,0.007,100,0,9835,top-route-3.rst
+flat-3,rsq_top,flat timing of both routed levels after the top ECO (met),0.011,0.000,0.0012,,0,,top-route-3.rst
