@@ -1,5 +1,7 @@
 include = "signoff/rsq_top.limits.toml"
 design = "design.json"
+# the SDC audit of the top at SS took about an hour a mode, against the default time-out of 60 minutes
+patience = 3
 
 [files]
 synth = "build/rsq_top/synth.v"
