@@ -26,3 +26,4 @@ signoff-4,rsq_egress,full sign-off with the reset run in the partition's bench (
 top-signoff-2,rsq_top,full sign-off at the frozen outline (not complete; hold FF -8.5 ps; slew; one drc marker),0.047,0.000,-0.0085,100,0,9835,top-signoff-2.rst
 top-route-3,rsq_top,ECO on the routed database of top-route-2 (unloaded repair cells; out_ready hold; reset chain root),0.032,0.000,0.007,100,0,9835,top-route-3.rst
 flat-3,rsq_top,flat timing of both routed levels after the top ECO (met),0.011,0.000,0.0012,,0,,top-route-3.rst
+top-signoff-3,rsq_top,full sign-off after the top ECO (timing met; IR drop over 2%; SDC audits timed out),0.0426,0.000,0.0009,100,0,9835,top-signoff-3.rst
