@@ -89,8 +89,17 @@ stand-in for a partition that draws its current through 39 VDD and 40 VSS straps
 VSS figure of the top's own cells misses the limit without the partitions' nodes, so the top grid needs more
 VSS feed near the north-east corner in any case. The grid was not changed in this session.
 
-``routing`` and ``levels`` had not reported when this record was written. The router's own check of the
-layout after the ECO found no violation (``build/rsq_top/eco_drc.rpt``).
+``levels`` passed. ``routing`` failed on one rule:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 3700 s
+           fail rules/Lef58EolKeepOut/M5: 3056 in build/signoff/top_rest/routing/violations.txt: _13508_ and inst:u_egress_0 at 160.080 170.284 um, ...
+
+The 3,056 markers are 382 at each partition, each where a top net meets a partition pin on M5 at the
+partition's inner edge. The router's own check after the ECO found no violation, since the router sees each
+partition through its routing view (M1 to M5 closed, M6 obstructed track by track), not through the
+abstract that sign-off reads. The cause was not traced further in this session.
 
 Another draw of DRC windows
 ---------------------------
