@@ -99,7 +99,12 @@ VSS feed near the north-east corner in any case. The grid was not changed in thi
 The 3,056 markers are 382 at each partition, each where a top net meets a partition pin on M5 at the
 partition's inner edge. The router's own check after the ECO found no violation, since the router sees each
 partition through its routing view (M1 to M5 closed, M6 obstructed track by track), not through the
-abstract that sign-off reads. The cause was not traced further in this session.
+abstract that sign-off reads. The first marker lies at the pin ``in_key[0]``. In the partition's abstract that pin is an M5 shape from
+0 to 0.084 um above the edge (x 80.064 to 80.088 um), and an M5 obstruction covers the same width from 0 to
+0.131 um: the partition's own wire of that net, drawn as an obstruction. The top wire ends on the pin, and its
+end's keep-out reaches into that obstruction, although in the layout both are one net. The other 381
+markers of each partition were not read one by one. The abstract is to carry such wires as pin shapes, which
+means a new abstract and a new top layout.
 
 Another draw of DRC windows
 ---------------------------
