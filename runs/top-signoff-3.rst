@@ -63,8 +63,8 @@ least +42.6 ps of setup at SS, so a larger hold margin fits there. The worst sle
 held the marker holds none now.
 
 Run B then audited the SDC of ``shift`` at SS for 60 minutes, until the time-out stopped it with its
-second pass at input 1,862 of 4,234. The ``func`` audit followed. Both are one single-threaded session each,
-and the command runs them one after the other, so at the default time-out ``sdc``, ``exceptions``,
+second pass at input 1,862 of 4,234. The ``func`` audit followed and stopped the same way, and run B
+was stopped there, before its own ``ir``, ``routing`` and ``levels``. The audits are one single-threaded session each, and the command runs them one after the other, so at the default time-out ``sdc``, ``exceptions``,
 ``constrained`` and ``clocks`` cannot be judged at this top. ``signoff/rsq_top.toml`` now sets
 ``patience = 3``. No run has used it to its end yet, because a whole run of the top then needs about five
 hours.
