@@ -141,9 +141,38 @@ foreach bterm [$db_block getBTerms] {
   }
   set port_buffer [[driver_of [$bterm getNet]] getInst]
   set net [[$port_buffer findITerm A] getNet]
-  while {[string match BUF* [[[set gate [[driver_of $net] getInst]] getMaster] getName]]} {
-    lappend gate_buffers [$gate getName]
+  # repair may also have put an inverter pair behind the gate: then the whole chain is taken out by hand
+  set chain {}
+  set inverters 0
+  while {[regexp {^(BUF|INV|CKINV)} [[[set gate [[driver_of $net] getInst]] getMaster] getName]]} {
+    lappend chain $gate
+    if {![string match BUF* [[$gate getMaster] getName]]} {
+      incr inverters
+    }
     set net [[$gate findITerm A] getNet]
+  }
+  if {$inverters % 2 != 0} {
+    error "out_valid\[$index\] has an odd number of inverters behind its gate [$gate getName]"
+  }
+  if {$inverters == 0} {
+    foreach cell $chain {
+      lappend gate_buffers [$cell getName]
+    }
+  } else {
+    foreach cell $chain {
+      if {[llength [[[$cell findITerm Y] getNet] getITerms]] != 2} {
+        error "[$cell getName] behind out_valid\[$index\] drives more than the port's path"
+      }
+    }
+    set port_input [$port_buffer findITerm A]
+    $port_input disconnect
+    $port_input connect $net
+    foreach cell $chain {
+      set output [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+    puts "out_valid\[$index\]: [llength $chain] cells with $inverters inverters behind the gate removed"
   }
   foreach iterm [$gate getITerms] {
     if {![$iterm isInputSignal] || [set input [$iterm getNet]] eq "NULL"} {
@@ -288,11 +317,17 @@ dict for {root_name starts} $chain_starts {
 set removed_orphans 0
 foreach name [lsort -unique $orphans] {
   set inst [$db_block findInst $name]
-  while {$inst ne "NULL" && $inst ne "" && [llength [[[$inst findITerm Y] getNet] getITerms]] == 1} {
-    set input [[$inst findITerm A] getNet]
+  # a cell whose output has no net at all drives nothing either
+  while {$inst ne "NULL" && $inst ne ""} {
     set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] != 1} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
     incr removed_orphans
     set upstream [driver_of $input]
     set inst [expr {$upstream ne "" && [regexp {^(BUF|INV|CKINV)} [[[$upstream getInst] getMaster] getName]] ? [$upstream getInst] : ""}]

@@ -12,6 +12,11 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+# the M8 pairs leave the rows along the north edge 19 um from a VSS strap and those along the south edge 11 um
+# from a VDD strap, and the output buffers there dropped most of the top's own cells on VSS (2.65% at the north
+# edge in run top-signoff-3), so each edge gets a strap of the far net
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 1.4 -number_of_straps 1 -nets {VDD}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 21.6 -offset 281.9 -number_of_straps 1 -nets {VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M3}
 add_pdn_connect -grid top -layers {M3 M6}
