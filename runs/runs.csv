@@ -27,3 +27,5 @@ top-signoff-2,rsq_top,full sign-off at the frozen outline (not complete; hold FF
 top-route-3,rsq_top,ECO on the routed database of top-route-2 (unloaded repair cells; out_ready hold; reset chain root),0.032,0.000,0.007,100,0,9835,top-route-3.rst
 flat-3,rsq_top,flat timing of both routed levels after the top ECO (met),0.011,0.000,0.0012,,0,,top-route-3.rst
 top-signoff-3,rsq_top,full sign-off after the top ECO (timing met; IR drop over 2%; SDC audits timed out),0.0426,0.000,0.0009,100,0,9835,top-signoff-3.rst
+top-route-4,rsq_top,layout to GDS with the new partition abstract and edge M8 straps (router clean),0.030,0.000,0.0077,75,0,9781,top-route-4.rst
+flat-4,rsq_top,flat timing of both routed levels on top-route-4 (met),0.0233,0.000,0.0065,,0,,top-route-4.rst
