@@ -89,9 +89,10 @@ Scan
 The block has 40 scan chains on ``scan_in`` and ``scan_out``. Bits 7 to 0 are
 the top's own chains, and bit 8 + 4k + j is chain j of ``u_egress_k``.
 ``scan_en`` must be held at 0 in functional use. In shift it is 1, selects every
-scan input and opens every clock gate. Shift runs at 100 MHz. The chain
-lengths are set when the chains are stitched after placement, and are to be
-measured.
+scan input and opens every clock gate. Shift runs at 100 MHz. The chains are
+stitched by location after placement: the top's 8 chains hold 1,681 to 1,682
+flops and each partition's 4 chains 1,473 to 1,474 (``make test-scan`` on the
+layout of ``top-route-4`` flushed all 40).
 
 Power
 =====
@@ -117,19 +118,18 @@ to the chip's own budget.
      - 1% per rail
      - M6
 
-Each of the 64 SRAM macros is taken at 2 mW. The block's power under the
-sustained workload is to be measured by the sign-off power check on the routed
-databases.
+Each of the 64 SRAM macros is taken at 2 mW. The sign-off power check of the
+partition gives 50.1 mW under the workload run, 40.0 mW of it in the macros
+(``signoff-4``). The top's grid adds one M8 strap of the far net along the
+north and south edges, where the rows of output buffers lay furthest from an
+M8 strap of one net (``top-route-4``).
 
 Hand-off views
 ==============
 
-``make handoff``, which is to collect the views in one folder, is not written
-yet. The flow writes each level's views into that level's build folder, from
-the stage that ends its layout. The partition's views are built by ``make
-layout-egress``. The top's flow ends at global routing so far, so its views
-are not produced yet, and the paths below are those that the sign-off
-configuration and the flat timing scripts already name.
+``make handoff`` lays out both levels if needed, writes the top's own LEF and Liberty views (``make
+views-top``) and gathers every view in ``build/handoff/rsq_egress`` and ``build/handoff/rsq_top``. Each
+level's views come from the stage that ends its layout.
 
 .. list-table::
    :header-rows: 1
@@ -141,28 +141,33 @@ configuration and the flat timing scripts already name.
    * - GDS
      - ``build/rsq_egress/final.gds``, the kit's cell layouts merged under
        the routed DEF, with the SRAM macros as empty cells
-     - ``build/rsq_top/final.gds``, not produced yet
+     - ``build/rsq_top/final.gds``, the top's cells merged under its routed
+       DEF, with the partition's GDS placed eight times
    * - DEF
      - ``build/rsq_egress/final.def``
-     - ``build/rsq_top/final.def``, not produced yet
+     - ``build/rsq_top/final.def``
    * - LEF
      - ``build/rsq_egress/rsq_egress.lef``, the abstract with pins and
        obstructions, without the M6 obstruction so that the top can use the
-       free tracks
-     - no target writes it yet
+       free tracks; the partition's own wire behind each signal pin is part
+       of the pin, and each M6 supply strap is written as one piece around
+       each of its V5 cuts
+     - ``build/rsq_top/views/rsq_top.lef``
    * - Liberty
      - ``build/rsq_egress/rsq_egress_slow.lib``, ``_fast.lib`` and
-       ``_typical.lib``, written from the routed database with extracted
-       parasitics and without the input drivers, which the top supplies
-     - no target writes it yet
+       ``_typical.lib``, each written in a session of its own from the routed
+       database with extracted parasitics and without the input drivers,
+       which the top supplies
+     - ``build/rsq_top/views/rsq_top_slow.lib``, ``_fast.lib`` and
+       ``_typical.lib``
    * - netlist
      - ``build/rsq_egress/final.v``, the routed netlist without fill and tap
        cells
-     - ``build/rsq_top/final.v``, not produced yet
+     - ``build/rsq_top/final.v``
    * - SPEF
      - ``build/rsq_egress/final.spef``, one file for both corners, since the
        kit has one set of extraction rules
-     - ``build/rsq_top/final.spef``, not produced yet
+     - ``build/rsq_top/final.spef``
    * - SDC
      - ``constraints/rsq_egress.sdc``
      - ``constraints/rsq_top.sdc``

@@ -68,15 +68,35 @@ while 1 {
 }
 puts "[llength $unloaded] unloaded repair cells removed: [lsort $unloaded]"
 
-# nets routed again
-# The sign-off DRC found V0 and M1 of unequal width (V0.M1.AUX.3) where the router had put two 7 nm M1 patches
-# beside a VIA12 over the V0 of a cell's pin on this net.
-foreach name {_34037_} {
-  set net [$db_block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# nets with M1 side patches are routed again
+# The router sometimes widens M1 beside a VIA12 with a patch that lies wholly on one side of the via. Over the
+# V0 of a cell's pin that leaves V0 and M1 of unequal width, which the sign-off DRC flags (V0.M1.AUX.3: on
+# _34037_ in top-signoff-2 and on net13670 in top-signoff-4, each with two 7 nm patches beside a VIA12).
+proc side_patch_nets {} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_RECT && [[$decoder getLayer] getName] eq "M1"} {
+        lassign [$decoder getRect] xlo ylo xhi yhi
+        if {$xhi <= 0 || $xlo >= 0} {
+          lappend found $net
+          break
+        }
+      }
+    }
   }
+  return $found
 }
+set patched [side_patch_nets]
+foreach net $patched {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "M1 side patches: [llength $patched] nets routed again"
 
 # out_ready has a window of about 85 ps at the slow corner between the partition's setup and hold, so the hold
 # buffers of the earlier stages come out of its paths and the repair below puts back what the routes need
@@ -129,29 +149,52 @@ repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 
 # out_ready goes from its input buffer straight into a partition, and its window is narrow: about 57 ps of setup
-# at SS, while the sign-off timing reads each partition's clock pin about 9 ps later than these routes give
-# (clock_tap_2 to u_egress_2/clk at FF) and its reference register 2 ps earlier. Each port whose hold misses a
-# budget tightened by that gap and a margin gets one HB1xp67 at its partition pin (about 15 ps at FF and 35 at
-# SS). Hold repair itself chose two cells or an HB2xp67 (60 ps at SS) there, which broke setup.
-set ready_hold_margin 15
-set ready_delay_cell HB1xp67_ASAP7_75t_R
+# at SS. Sign-off reads these ports' hold at FF lower than this session does: by 13 ps in top-signoff-3 and by
+# 16 ps in top-signoff-4 (out_ready[4] at -1.1 ps there). This session times the routes as the routing stage
+# extracted them, which the ECO's own routes change (out_ready[4] read +7.9 ps on the final extraction of
+# top-route-4), and sign-off's extraction puts the partitions' clock pins later still (u_egress_4/clk at 178.4
+# ps against 170.8 ps at FF, the difference along the clock trunk). Each port's hold is therefore held to a
+# budget tightened by a margin of 28 ps: first an HB1xp67 at its partition pin (about 15 ps at FF and 35 at
+# SS), then a BUFx2 if the port still misses, kept only while setup at SS keeps 10 ps. Hold repair itself chose
+# two HB1xp67 or an HB2xp67 (60 ps at SS) there, which broke setup.
+set ready_hold_margin 28
+set ready_delay_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+set ready_setup_floor 10
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$ready_hold_margin}] [get_ports out_ready*]
 set ready_cells 0
-foreach pin [get_pins u_egress_*/out_ready] {
-  set path [find_timing_paths -path_delay min -through $pin]
-  if {[get_property $path slack] < $eco_hold_margin} {
-    set cell [insert_buffer -buffer_cell $ready_delay_cell -load_pins $pin -buffer_name ready_hold \
-      -net_name ready_hold_net]
-    set_dont_touch $cell
-    foreach iterm [[$db_block findInst [get_full_name $cell]] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+set ready_dropped 0
+proc ready_slack {pin delay} {
+  get_property [find_timing_paths -path_delay $delay -through $pin] slack
+}
+proc destroy_wires_of {cell} {
+  foreach iterm [[[ord::get_db_block] findInst [get_full_name $cell]] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+  }
+}
+foreach pin [get_pins u_egress_*/out_ready] {
+  foreach delay_cell $ready_delay_cells {
+    if {[ready_slack $pin min] >= $eco_hold_margin} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name ready_hold -net_name ready_hold_net]
+    if {[ready_slack $pin max] < $ready_setup_floor && $delay_cell ne [lindex $ready_delay_cells 0]} {
+      # too slow at SS: the cell goes again, and the port keeps what it had
+      if {[llength [get_cells [get_full_name $cell]]] != 1} {
+        error "out_ready: the delay cell just inserted at [get_full_name $pin] is not found"
+      }
+      remove_buffers [get_cells [get_full_name $cell]]
+      incr ready_dropped
+      break
+    }
+    set_dont_touch $cell
+    destroy_wires_of $cell
     incr ready_cells
   }
 }
+puts "out_ready: $ready_dropped delay cells taken out again for setup"
 puts "out_ready: $ready_cells delay cells inserted"
 read_constraints
 
@@ -179,6 +222,21 @@ global_route -end_incremental
 
 detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
+# the new routes can make side patches again: those nets get up to two more rounds
+for {set round 1} {$round <= 2} {incr round} {
+  set patched [side_patch_nets]
+  puts "M1 side patches after the ECO's routes, round $round: [llength $patched] nets"
+  if {[llength $patched] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $patched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -verbose 1
+}
 if {[check_antennas -report_file $build/eco_antenna.rpt] > 0} {
   error "antenna violations after the ECO's routes, see $build/eco_antenna.rpt"
 }
