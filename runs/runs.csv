@@ -29,3 +29,6 @@ flat-3,rsq_top,flat timing of both routed levels after the top ECO (met),0.011,0
 top-signoff-3,rsq_top,full sign-off after the top ECO (timing met; IR drop over 2%; SDC audits timed out),0.0426,0.000,0.0009,100,0,9835,top-signoff-3.rst
 top-route-4,rsq_top,layout to GDS with the new partition abstract and edge M8 straps (router clean),0.030,0.000,0.0077,75,0,9781,top-route-4.rst
 flat-4,rsq_top,flat timing of both routed levels on top-route-4 (met),0.0233,0.000,0.0065,,0,,top-route-4.rst
+top-signoff-4,rsq_top,full sign-off on top-route-4 (cut off by a shutdown before the SDC audits; one V0.M1.AUX.3 marker; hold -1.07 ps on out_ready[4] at FF),,,-0.00107,,1,9781,top-signoff-4.rst
+top-route-5,rsq_top,ECO on the routed database of top-route-4 (out_ready hold budget; nets with one-sided M1 patches routed again),0.0216,0.000,0.0074,75,0,9781,top-route-5.rst
+flat-5,rsq_top,flat timing of both routed levels on top-route-5 (met),0.0207,0.000,0.0075,,0,,top-route-5.rst
