@@ -96,10 +96,12 @@ Findings on the plan
        partitions 3 and 7 and half of the data to 2 and 6 run on the reserved
        tracks over the nearer partitions.
      - In ``top-global-route-1`` the 56.1 um spine carries 754 M4 and 474 M6
-       bus wires at the east face of the west column (64.6% and 54.1%). The
-       overflow is 257 against 75% of each layer's tracks, 65 of it in the
-       spine, with no gcell edge short of real tracks, so the zero overflow
-       asked for is not met yet. The top is not detail-routed.
+       bus wires at the east face of the west column (64.6% and 54.1%). In
+       ``top-route-4`` (the global routes under ``top-route-5``) the overflow
+       is 75 against 75% of each layer's tracks, 71 of it at the west
+       column's east face (x 78.7 to 79.8 um, y 114 to 118 and 170 um), with
+       no gcell edge short of real tracks; the router then finished with no
+       violation. The zero overflow asked for is not met.
    * - R8
      - A 500 ps output budget on the partition's output link left the top
        70 ps from partition pin to port, not the 462 ps stated.
@@ -108,9 +110,10 @@ Findings on the plan
        port.
      - the budget table of the specification, in which every port class adds
        up to 952 ps. ``top-global-route-1`` missed by 5 ps on
-       ``out_valid[3]`` with ideal clocks, and flat timing at SS on the
-       output links (``make flat-timing``) has not run on extracted
-       parasitics yet.
+       ``out_valid[3]`` with ideal clocks. Flat timing of both routed levels
+       with extracted parasitics (``make flat-timing``, run ``flat-5`` on
+       ``top-route-5``) meets setup at SS on every path, the output links
+       among them, with +20.7 ps at worst.
    * - R9
      - With an equalization delay of 1,000 and ``out_ready`` low for 40,000
        cycles, the root's age passed 2^15, it read as not yet due and waited

@@ -192,24 +192,25 @@ figure                                       value                       run
 ===========================================  ==========================  ==============
 block outline                                543.618 by 284.310 um       ``top-route-2``
 partition outline                            107.892 by 109.080 um       ``route-3``
-clock insertion, block pin to any sink       462.0 ps (SS), 284.4 (FF)   ``top-route-3``
-clock skew within a level, across levels     33.7 ps, 54.0 ps (SS)       ``top-route-3``
-setup and hold, flat, functional mode        +11.0 ps (SS), +7.4 ps (FF) ``top-route-3``
+clock insertion, block pin to any sink       460.5 ps (SS), 285.3 (FF)   ``top-route-5``
+clock skew within a level, across levels     33.6 ps, 49.6 ps (SS)       ``top-route-5``
+setup and hold, flat, functional mode        +20.7 ps (SS), +7.5 ps (FF) ``flat-5``
 partition power, workload run                50.1 mW, 40.0 mW in macros  ``signoff-4``
 partition static IR drop                     0.89%                       ``signoff-4``
-hold buffers, top and partition              4.8%, 4.1% of cell area     ``top-route-3``
-SLVT share, top and partition                5.7%, 0.7% of cells         ``top-route-3``
+hold buffers, top and partition              4.6%, 4.1% of cell area     ``top-route-5``
+SLVT share, top and partition                4.8%, 0.7% of cells         ``top-route-5``
 scan chains                                  8 of the top, 1,681 to      ``top-route-2``
                                              1,682 flops, and 4 in each
                                              partition, 1,473 to 1,474
 ===========================================  ==========================  ==============
 
-The partition is signed off (``SIGNOFF PASS``, ``signoff-4``). The top is not. Its sign-off run on the
-layout after the ECO (``top-signoff-3``) meets setup and hold at every corner in both modes (hold +0.9 ps at
-the fast corner on ``out_ready[4]``), the slew limit and the DRC windows that it draws. Its static IR drop
-misses the top's 2% share, and its SDC audits stopped at the command's time-out, so the SDC, its exceptions
-and the clock checks are not judged at the top. These stand in ``signoff/pending``.
+The partition is signed off (``SIGNOFF PASS``, ``signoff-4``). The top is not signed off yet. Its sign-off
+run on the layout of ``top-route-5`` (``top-signoff-5``) meets setup and hold at every corner in both modes
+(setup +31.0 ps at SS, hold +3.8 ps at FF on ``out_ready[0]``) and passes the DRC windows that it draws,
+LVS, the electrical limits and power; its record names the checks that had not reported when it was
+written. The static IR drop of the top's grid with the partition abstract of ``top-route-4`` is 1.65% on VDD
+and 1.27% on VSS against the top's 2% share (``top-signoff-4``).
 
-The ``out_ready`` inputs have the narrowest hold margin of the block (+0.9 ps at FF), because each goes
+The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-5``, +27.2 ps in flat timing), because each goes
 from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of
 0 ps in the port table.

@@ -59,3 +59,8 @@ skew 33.6 and 49.6 ps at SS; boundary hold 27.2 ps at FF) passed. ``make flat-ti
    func   fast        236.9          0.0        7.5          0.0
    shift  slow       6991.2          0.0       22.5          0.0
    shift  fast       7444.7          0.0        7.5          0.0
+
+The layout was rebuilt from a clean checkout of commit ``afb88e6`` with ``make layout`` (4 threads) for
+``top-signoff-5``; the final report came out the same (setup +21.59 ps, hold +7.35 ps), and ``make
+flat-timing`` gave the table above again. ``make clock-report`` on the rebuild gave, at FF, an insertion of
+285.3 ps and skew of 26.8 ps within a level and 36.2 ps across levels.
