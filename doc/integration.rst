@@ -207,9 +207,9 @@ scan chains                                  8 of the top, 1,681 to      ``top-r
 The partition is signed off (``SIGNOFF PASS``, ``signoff-4``). The top is not signed off yet. Its sign-off
 run on the layout of ``top-route-5`` (``top-signoff-5``) meets setup and hold at every corner in both modes
 (setup +31.0 ps at SS, hold +3.8 ps at FF on ``out_ready[0]``) and passes the DRC windows that it draws,
-LVS, the electrical limits and power; its record names the checks that had not reported when it was
-written. The static IR drop of the top's grid with the partition abstract of ``top-route-4`` is 1.65% on VDD
-and 1.27% on VSS against the top's 2% share (``top-signoff-4``).
+LVS, the electrical limits, power and the grid. Checks run apart on the same layout passed the SDC audits,
+the static IR drop (1.65% on VDD and 1.27% on VSS against the top's 2% share) and routing; its record names
+the checks that had not reported when it was written.
 
 The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-5``, +27.2 ps in flat timing), because each goes
 from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of

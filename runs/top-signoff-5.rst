@@ -55,10 +55,46 @@ binds hold. The narrowest hold is still an ``out_ready`` input, at +3.8 ps. The 
 the same layout (``make clock-report``, both netlists with extracted parasitics) reads that port class at
 +27.2 ps at FF; sign-off times the partition through its Liberty view, which reads about 23 ps lower here.
 
+Checks run apart on the same layout
+-----------------------------------
+
+The full run reached ``grid`` (``PASS  grid  7 of 7 items passed, 6894 s``) and then waited on its SDC
+audits, which it runs one after the other in one single-threaded session each. So the rest was run apart on
+the same files, from the same checkout:
+
+.. code-block:: text
+
+   --only sdc,exceptions,constrained,clocks --out build/signoff/audits -j 3
+   PASS  exceptions   3 of 3 items passed, 7960 s
+   PASS  clocks       10 of 10 items passed, 7961 s
+   PASS  constrained  19 of 19 items passed, 7961 s
+   PASS  sdc          20 of 20 items passed, 7966 s
+   figures: timed_endpoints=63034 exceptions=3 excepted_endpoints=80
+
+   --only grid,ir,routing,levels,macros,placement --out build/signoff/rest -j 8
+   PASS  placement    4 of 4 items passed, 258 s
+   PASS  grid         7 of 7 items passed, 684 s
+   PASS  macros       7 of 7 items passed, 754 s
+   PASS  ir           2 of 2 items passed, 2242 s
+           pass drop/VDD: 1.6547 % (at most 2), 11.6 mV at hold37081 (1.026, 79.11)
+           pass drop/VSS: 1.2674 % (at most 2), 8.87 mV at clkbuf_leaf_0_clock_top_registers_net (3.24, 73.44)
+   PASS  routing      6 of 6 items passed, 2519 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rsq_egress: no run of its own has judged this GDS; see 'signoff help levels'
+
+These are the first SDC audits of the top to run to their end: the SDC, its three exceptions and the
+clock checks pass in both modes. ``routing`` passes, so the 3,056 M5 end-of-line markers of
+``top-signoff-3`` are gone with the partition abstract of ``top-route-4``. ``levels`` failed only because
+the partition's own passing run (``signoff-4``) had been made on an earlier build folder, and this one holds
+no run of the partition: the partition's layout was rebuilt with it. A whole run of the partition on the
+rebuilt GDS (``signoff run signoff/rsq_egress.toml -j 8``) was started at 14:05, so that the full run of the
+top finds it when it reaches ``levels``.
+
 Not reported yet
 ----------------
 
-When this record was written (13:05, after 100 minutes), ``grid``, ``macros``, ``placement``, ``ir``,
-``routing`` and ``levels`` were still running in the full run, and the SDC audits (``sdc``,
-``exceptions``, ``constrained``, ``clocks``) in both runs. None of these is judged at the top on this
-layout until it reports.
+When this record was written (14:15), the full run was still in its SDC audits, before ``ir``,
+``routing``, ``macros``, ``placement`` and ``levels``; the partition's run had just started, and a second
+draw of DRC windows (``--only drc --seed 2``) had not reported. The top is not signed off until one whole
+run says so.
