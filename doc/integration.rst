@@ -204,12 +204,11 @@ scan chains                                  8 of the top, 1,681 to      ``top-r
                                              partition, 1,473 to 1,474
 ===========================================  ==========================  ==============
 
-The partition is signed off (``SIGNOFF PASS``, ``signoff-4``). The top is not signed off yet. Its sign-off
-run on the layout of ``top-route-5`` (``top-signoff-5``) meets setup and hold at every corner in both modes
-(setup +31.0 ps at SS, hold +3.8 ps at FF on ``out_ready[0]``) and passes the DRC windows that it draws,
-LVS, the electrical limits, power and the grid. Checks run apart on the same layout passed the SDC audits,
-the static IR drop (1.65% on VDD and 1.27% on VSS against the top's 2% share) and routing; its record names
-the checks that had not reported when it was written.
+The partition is signed off (``SIGNOFF PASS``, ``signoff-5``). The top is not signed off yet. Its whole
+sign-off run on the layout of ``top-route-5`` (``top-signoff-5``) passed every check but ``levels``, which
+failed only because the partition's run ended after it and passed alone then: setup +31.0 ps at SS and hold
++3.8 ps at FF on ``out_ready[0]``, the SDC audits, DRC, LVS, static IR drop (1.65% on VDD, 1.27% on VSS
+against the top's 2% share) and routing.
 
 The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-5``, +27.2 ps in flat timing), because each goes
 from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of

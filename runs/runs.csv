@@ -32,3 +32,5 @@ flat-4,rsq_top,flat timing of both routed levels on top-route-4 (met),0.0233,0.0
 top-signoff-4,rsq_top,full sign-off on top-route-4 (cut off by a shutdown before the SDC audits; one V0.M1.AUX.3 marker; hold -1.07 ps on out_ready[4] at FF),,,-0.00107,,1,9781,top-signoff-4.rst
 top-route-5,rsq_top,ECO on the routed database of top-route-4 (out_ready hold budget; nets with one-sided M1 patches routed again),0.0216,0.000,0.0074,75,0,9781,top-route-5.rst
 flat-5,rsq_top,flat timing of both routed levels on top-route-5 (met),0.0207,0.000,0.0075,,0,,top-route-5.rst
+signoff-5,rsq_egress,full sign-off of the partition rebuilt from a clean checkout (SIGNOFF PASS),0.035,0.000,0.012,,0,4071,top-signoff-5.rst
+top-signoff-5,rsq_top,full sign-off on top-route-5 (28 checks pass; levels failed since the partition's run ended after it; levels passes apart),0.0310,0.000,0.0038,75,0,9781,top-signoff-5.rst

@@ -12,3 +12,20 @@ rsq_egress,setup_slack_ns,0.034575
 rsq_egress,synth_cells,21052
 rsq_egress,timed_endpoints,25294
 rsq_egress,wire_length_um,190966
+rsq_top,bench_latency_old_key_max,12
+rsq_top,bench_latency_old_key_min,11
+rsq_top,bench_latency_release_max,8
+rsq_top,bench_latency_release_min,7
+rsq_top,bench_output_gbps,268.9
+rsq_top,cell_area_um2,9780.88
+rsq_top,core_area_um2,154556
+rsq_top,die_area_um2,154556
+rsq_top,excepted_endpoints,80
+rsq_top,exceptions,3
+rsq_top,hold_slack_ns,0.003791
+rsq_top,period_ns,0.952
+rsq_top,power_mw,52.0863
+rsq_top,setup_slack_ns,0.031009
+rsq_top,synth_cells,34647
+rsq_top,timed_endpoints,63034
+rsq_top,wire_length_um,1.48787e+06

@@ -91,10 +91,32 @@ no run of the partition: the partition's layout was rebuilt with it. A whole run
 rebuilt GDS (``signoff run signoff/rsq_egress.toml -j 8``) was started at 14:05, so that the full run of the
 top finds it when it reaches ``levels``.
 
-Not reported yet
-----------------
+End of the full run
+-------------------
 
-When this record was written (14:15), the full run was still in its SDC audits, before ``ir``,
-``routing``, ``macros``, ``placement`` and ``levels``; the partition's run had just started, and a second
-draw of DRC windows (``--only drc --seed 2``) had not reported. The top is not signed off until one whole
-run says so.
+The full run ended at 14:23, after 3 hours, with every check but one passed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 9345 s
+   PASS  clocks       10 of 10 items passed, 9346 s
+   PASS  constrained  19 of 19 items passed, 9346 s
+   PASS  sdc          20 of 20 items passed, 9350 s
+   PASS  placement    4 of 4 items passed, 9358 s
+   PASS  macros       7 of 7 items passed, 9467 s
+   PASS  ir           2 of 2 items passed, 10197 s
+   PASS  routing      6 of 6 items passed, 10721 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rsq_egress: no run of its own has judged this GDS; see 'signoff help levels'
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL rsq_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures went to ``runs/signoff.csv`` (setup +31.0 ps, hold +3.8 ps, 52.1 mW, 63,034 timed endpoints).
+The partition's whole run on the rebuilt GDS (``signoff-5``) ended eleven minutes later with
+``SIGNOFF PASS rsq_egress: 28 passed``. Then ``--only levels --out build/signoff/levels`` passed
+(``PASS  levels  1 of 1 items passed, 49 s``). The second draw of DRC windows (``--only drc --seed 2``)
+passed as well (``PASS  drc  3 of 3 items passed, 4226 s``).
+
+So every check of the top passes on this layout, but no one run of the top says ``SIGNOFF PASS``: the full
+run has to be made again with the partition's run in the build folder before it starts. The top is not
+signed off until then.
