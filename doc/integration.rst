@@ -197,6 +197,7 @@ clock skew within a level, across levels     33.6 ps, 49.6 ps (SS)       ``top-r
 setup and hold, flat, functional mode        +20.7 ps (SS), +7.5 ps (FF) ``flat-5``
 partition power, workload run                50.1 mW, 40.0 mW in macros  ``signoff-4``
 partition static IR drop                     0.89%                       ``signoff-4``
+block power, workload run                    453.2 mW                    ``top-signoff-6``
 hold buffers, top and partition              4.6%, 4.1% of cell area     ``top-route-5``
 SLVT share, top and partition                4.8%, 0.7% of cells         ``top-route-5``
 scan chains                                  8 of the top, 1,681 to      ``top-route-2``
@@ -204,12 +205,12 @@ scan chains                                  8 of the top, 1,681 to      ``top-r
                                              partition, 1,473 to 1,474
 ===========================================  ==========================  ==============
 
-The partition is signed off (``SIGNOFF PASS``, ``signoff-5``). The top is not signed off yet. Its whole
-sign-off run on the layout of ``top-route-5`` (``top-signoff-5``) passed every check but ``levels``, which
-failed only because the partition's run ended after it and passed alone then: setup +31.0 ps at SS and hold
-+3.8 ps at FF on ``out_ready[0]``, the SDC audits, DRC, LVS, static IR drop (1.65% on VDD, 1.27% on VSS
-against the top's 2% share) and routing.
+Both levels are signed off. The partition's whole run (``signoff-6``) says ``SIGNOFF PASS``, and the top's
+whole run on the layout of ``top-route-5``, made after it (``top-signoff-6``), says ``SIGNOFF PASS`` with 29
+checks: setup +31.0 ps at SS and hold +3.8 ps at FF on ``out_ready[0]``, the SDC audits, DRC, LVS, static IR
+drop (1.65% on VDD, 1.27% on VSS against the top's 2% share), routing and ``levels``. The block's power in
+that run is 453.2 mW, with each partition counted at the 50.1 mW of its own workload run.
 
-The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-5``, +27.2 ps in flat timing), because each goes
+The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-6``, +27.2 ps in flat timing), because each goes
 from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of
 0 ps in the port table.

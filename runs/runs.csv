@@ -34,3 +34,5 @@ top-route-5,rsq_top,ECO on the routed database of top-route-4 (out_ready hold bu
 flat-5,rsq_top,flat timing of both routed levels on top-route-5 (met),0.0207,0.000,0.0075,,0,,top-route-5.rst
 signoff-5,rsq_egress,full sign-off of the partition rebuilt from a clean checkout (SIGNOFF PASS),0.035,0.000,0.012,,0,4071,top-signoff-5.rst
 top-signoff-5,rsq_top,full sign-off on top-route-5 (28 checks pass; levels failed since the partition's run ended after it; levels passes apart),0.0310,0.000,0.0038,75,0,9781,top-signoff-5.rst
+signoff-6,rsq_egress,full sign-off of the partition rebuilt from a clean checkout of b204b52 (SIGNOFF PASS),0.035,0.000,0.012,,0,4071,top-signoff-6.rst
+top-signoff-6,rsq_top,"full sign-off on top-route-5 after the partition's run (SIGNOFF PASS, 29 checks)",0.0310,0.000,0.0038,75,0,9781,top-signoff-6.rst

@@ -24,7 +24,7 @@ rsq_top,excepted_endpoints,80
 rsq_top,exceptions,3
 rsq_top,hold_slack_ns,0.003791
 rsq_top,period_ns,0.952
-rsq_top,power_mw,52.0863
+rsq_top,power_mw,453.233
 rsq_top,setup_slack_ns,0.031009
 rsq_top,synth_cells,34647
 rsq_top,timed_endpoints,63034

@@ -1,0 +1,129 @@
+Sign-off of both levels on the layout of top-route-5, the partition's run first
+==============================================================================
+
+Both runs were made on 2026-12-22 from a checkout of commit ``b204b52`` (the flow of ``e2d5200``, with an
+empty pending list), after ``make layout`` (4 threads) had rebuilt both levels into an empty build folder.
+The top's final report came out as recorded for ``top-route-5`` (hold +7.35 ps at FF), and the partition's
+sign-off figures came out as those of ``signoff-5``, so the layouts are those of ``route-3`` and
+``top-route-5``.
+
+The order is the one that ``top-signoff-5`` lacked: the partition's whole run first, so that the top's
+``levels`` check finds a passing run of its own on the same GDS under ``build/signoff/rsq_egress``.
+
+The partition (``signoff-6``)
+-----------------------------
+
+``signoff run signoff/rsq_egress.toml -j 12``, 18:06 to 18:12:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 87 s
+   PASS  drc          3 of 3 items passed, 327 s
+           note: the deck ran on 36 of the die's 121 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 349 s
+           note: survivor 7 (all): rtl/rsq_clock_gate.sv:8: u_heap.g_level[0].u_level.u_clock_gate.clk inverted ...
+           note: survivor 29 (all): rtl/rsq_heap_level.sv:67: '~rst_n' stuck at 1 in 'op_insert | op_extract | ~rst_n' ...
+   PASS  ir           2 of 2 items passed, 395 s
+   figures: bench_output_gbps=268.9 synth_cells=21052 ... power_mw=50.143 period_ns=0.952
+            setup_slack_ns=0.034575 hold_slack_ns=0.011611 timed_endpoints=25294
+   SIGNOFF PASS rsq_egress: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The two survivors are those of the design review's section on surviving mutants (partition 7 and 29).
+
+The top (``top-signoff-6``)
+---------------------------
+
+``signoff run signoff/rsq_top.toml --record -j 14``, 18:12 to 19:56 (1 h 44 min), the whole run in one
+session:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  design       14 of 14 items passed, 41 s
+   PASS  structure    6 of 6 items passed, 42 s
+   PASS  bench        15 of 15 items passed, 60 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 107 s
+   PASS  coverage     3 of 3 items passed, 128 s
+   PASS  rtl          6 of 6 items passed, 131 s
+   PASS  placement    4 of 4 items passed, 223 s
+   PASS  gatesim      24 of 24 items passed, 331 s
+   PASS  grid         7 of 7 items passed, 407 s
+   PASS  mutants      2 of 2 items passed, 481 s
+           note: survivor 29 (all): rtl/rsq_buffer_manager.sv:47: u_egress_3.u_buffer_manager.found[964] stuck at 0 ...
+   PASS  lvs          7 of 7 items passed, 730 s
+   PASS  power        3 of 3 items passed, 970 s
+           note: each rsq_egress counts with the 50.14 mW of its own run
+   PASS  macros       7 of 7 items passed, 1174 s
+   PASS  crossings    4 of 4 items passed, 1225 s
+   PASS  drc          3 of 3 items passed, 1359 s
+           note: the deck ran on 319 of the die's 1595 windows; --seed draws others
+           note: 206153 markers lie in 21 rules that stock blocks break too, and are not judged
+   PASS  parasitics   3 of 3 items passed, 2127 s
+   PASS  electrical   13 of 13 items passed, 2128 s
+   PASS  slack        48 of 48 items passed, 2129 s
+           note: timed by the project's Liberty views as given, not flat: rsq_egress
+   PASS  corners      11 of 11 items passed, 2129 s
+   PASS  ir           2 of 2 items passed, 2269 s
+   PASS  exceptions   3 of 3 items passed, 5854 s
+   PASS  clocks       10 of 10 items passed, 5854 s
+   PASS  constrained  19 of 19 items passed, 5854 s
+   PASS  sdc          20 of 20 items passed, 5856 s
+   PASS  routing      6 of 6 items passed, 6204 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=453.23 period_ns=0.952 setup_slack_ns=0.031009 hold_slack_ns=0.003791
+            timed_endpoints=63034 exceptions=3 excepted_endpoints=80
+   SIGNOFF PASS rsq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+This is the first run of the top that says ``SIGNOFF PASS``. The worst slack of each kind, read from the
+run's ``report.json`` (items of ``slack``):
+
+=====================  ==========  ========================================================
+item                   slack       path
+=====================  ==========  ========================================================
+setup, func, SS        +31.0 ps    ``out_ready[2]`` into ``u_egress_2``
+setup, func, TT        +211.0 ps   ``out_ready[1]`` into ``u_egress_1``
+hold, func, SS         +22.6 ps    ``u_crossbar.egress_data[1249]`` to ``[1236]``, scan input
+hold, func, FF         +3.8 ps     ``out_ready[0]`` into ``u_egress_0``
+removal, func, FF      +24.7 ps    ``rst_n`` into the reset synchronizer
+output hold, func, FF  +57.5 ps    ``in_error[6]``
+=====================  ==========  ========================================================
+
+Power is 453.2 mW: the top's own 52.1 mW and, since the partition's run is now in place, each of the
+eight partitions with the 50.14 mW of its own workload run. ``top-signoff-5`` recorded 52.1 mW, the top
+alone, because it found no run of the partition. That figure in ``runs/signoff.csv`` is the only one that
+changed.
+
+The top's mutant survivor 29 is named here by its flattened index (``found[964]``); the mutation, the
+free-slot search of ``u_egress_3`` stuck at 0 at one node, is the one that the design review's section on
+surviving mutants lists as top 29.
+
+A third draw of DRC windows
+---------------------------
+
+``signoff run signoff/rsq_top.toml --only drc --seed 3 --out build/signoff/drc_seed3 -j 8`` ran beside the
+SDC audits on the same files:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1549 s
+           note: the deck ran on 319 of the die's 1595 windows; --seed draws others
+           note: 205473 markers lie in 21 rules that stock blocks break too, and are not judged
+
+With the draws of ``top-signoff-5`` (default seed and seed 2), three draws of 319 windows each have been
+judged clean. The windows overlap between draws, so this is not the whole die: the deck has not been run on
+every window of the top in one run.
+
+What stays open
+---------------
+
+- Global route overflow 75 at the top against 75% of each layer's tracks (the 25% holdback), none over the
+  real tracks; the design review (R7) asks for zero. The router ends clean.
+- 167 nets keep an M1 patch wholly on one side of a VIA12 after the ECO of ``top-route-5``. No DRC marker
+  stands on them in the three draws, which do not cover the whole die.
+- ``out_ready`` hold is +3.8 ps at FF in sign-off against +27.2 ps in flat timing (``flat-5``), the
+  narrowest margin of the block; sign-off times the partition through its Liberty view.
