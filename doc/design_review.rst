@@ -101,7 +101,17 @@ Findings on the plan
        is 75 against 75% of each layer's tracks, 71 of it at the west
        column's east face (x 78.7 to 79.8 um, y 114 to 118 and 170 um), with
        no gcell edge short of real tracks; the router then finished with no
-       violation. The zero overflow asked for is not met.
+       violation. The zero overflow asked for is not met. A probe of the
+       global routes of the same flow (``top-signoff-6``) reads the cause: the
+       overflowing gcell edges take 21 tracks and carry up to 23, and the wires
+       across the face in the lowest 6.3 um of the spine are the south row's
+       buses (87 to ``u_egress_4``, 51 to ``u_egress_5``, 32 to
+       ``u_egress_6``), in the highest 4 um the north row's (60 to
+       ``u_egress_0``), each hugging the spine edge nearest its partition;
+       in the lowest band M6 takes 22 of them, M4 102 and M2 106. The spine's
+       middle has room, so a
+       fix spreads the buses over the spine's height at the face; the layout
+       is not changed by this probe.
    * - R8
      - A 500 ps output budget on the partition's output link left the top
        70 ps from partition pin to port, not the 462 ps stated.

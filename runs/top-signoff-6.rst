@@ -122,7 +122,12 @@ What stays open
 ---------------
 
 - Global route overflow 75 at the top against 75% of each layer's tracks (the 25% holdback), none over the
-  real tracks; the design review (R7) asks for zero. The router ends clean.
+  real tracks; the design review (R7) asks for zero. The router ends clean. A probe of the global route
+  stage of this build (the guides of each net across x = 79.23 um, the east face of the west column, with
+  each net followed through buffers to its partition) counts, in the lowest 6.3 um of the spine, 87 wires to
+  ``u_egress_4``, 51 to ``u_egress_5`` and 32 to ``u_egress_6`` (106 on M2, 102 on M4, 22 on M6), and in
+  its highest 4 um 60 to ``u_egress_0``: each row's buses keep to the spine edge nearest their partitions.
+  The design review's status of R7 carries this; the layout was not changed.
 - 167 nets keep an M1 patch wholly on one side of a VIA12 after the ECO of ``top-route-5``. No DRC marker
   stands on them in the three draws, which do not cover the whole die.
 - ``out_ready`` hold is +3.8 ps at FF in sign-off against +27.2 ps in flat timing (``flat-5``), the
