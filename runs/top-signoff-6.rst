@@ -98,25 +98,63 @@ eight partitions with the 50.14 mW of its own workload run. ``top-signoff-5`` re
 alone, because it found no run of the partition. That figure in ``runs/signoff.csv`` is the only one that
 changed.
 
-The top's mutant survivor 29 is named here by its flattened index (``found[964]``); the mutation, the
-free-slot search of ``u_egress_3`` stuck at 0 at one node, is the one that the design review's section on
-surviving mutants lists as top 29.
+The top's mutant survivor 29 is named here by its flattened index (``found[964]``). ``found`` is eight
+levels of 128 bits; with level 0 in the highest bits, bit 964 is 7 x 128 + 68, that is ``found[0][68]``
+as an operand of the pair's OR, which matches the survivor that the design review's section on surviving
+mutants lists as top 29.
 
-A third draw of DRC windows
----------------------------
+More draws of DRC windows
+-------------------------
 
-``signoff run signoff/rsq_top.toml --only drc --seed 3 --out build/signoff/drc_seed3 -j 8`` ran beside the
-SDC audits on the same files:
+Three more draws ran on the same files, seed 3 beside the SDC audits of the whole run, seeds 4 and 5 side by
+side after it (``signoff run signoff/rsq_top.toml --only drc --seed N --out build/signoff/drc_seedN``,
+``-j 8``, ``-j 7`` and ``-j 7``):
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 1549 s
-           note: the deck ran on 319 of the die's 1595 windows; --seed draws others
-           note: 205473 markers lie in 21 rules that stock blocks break too, and are not judged
+   seed 3   PASS  drc  3 of 3 items passed, 1549 s   205473 markers in 21 stock rules, not judged
+   seed 4   PASS  drc  3 of 3 items passed, 1727 s   207646 markers in 21 stock rules, not judged
+   seed 5   PASS  drc  3 of 3 items passed, 1732 s   207782 markers in 22 stock rules, not judged
 
-With the draws of ``top-signoff-5`` (default seed and seed 2), three draws of 319 windows each have been
-judged clean. The windows overlap between draws, so this is not the whole die: the deck has not been run on
-every window of the top in one run.
+Each draw judges 319 of the die's 1595 windows. With the whole run's own draw and the second draw of
+``top-signoff-5`` (on ``top-route-5`` as rebuilt in an earlier build folder), six draws have passed. Windows can repeat between draws, and how much
+of the die their union covers was not worked out, so the deck has still not been judged on every window
+of the top.
+
+The project's own checks on the same build
+------------------------------------------
+
+The checks that ``make signoff`` runs after the sign-off command ran one after the other on the same build
+folder, 20:57 to 21:02 (``make checks gate flat-timing clock-report test-scan test-xprop``, 4 threads),
+and each exited 0:
+
+.. code-block:: text
+
+   mode   corner  setup WNS    setup TNS   hold WNS     hold TNS      (flat timing, ps)
+   func   slow         20.7          0.0       22.5          0.0
+   func   fast        236.9          0.0        7.5          0.0
+   shift  slow       6991.2          0.0       22.5          0.0
+   shift  fast       7444.7          0.0        7.5          0.0
+   FLAT PASS
+
+     insertion, slow                             460.5  at most 646.0  met    top
+     skew within a level, slow                    33.6  at most  60.0  met    u_egress_6
+     skew across levels, slow                     49.6  at most 120.0  met    all sinks
+     insertion, fast                             285.3  at most 646.0  met    u_egress_4
+     skew within a level, fast                    26.8  at most  60.0  met    top
+     skew across levels, fast                     36.2  at most 120.0  met    all sinks
+   CLOCK PASS
+
+   PASS hold_buffers: 448.10 of 9780.88 um2 (4.58%) in 5684 hold buffers, limit 7.0%
+   PASS slvt: 2722 of 56403 cells SLVT (4.83%), limit 32.0%
+   PASS channel_width: 6 channels, 9.996 to 9.996 um wide, limit 12.0 um
+   targets rsq_top: CHECK PASS
+   PASS utilization: 61.3% of the core, limit 62.0%
+   targets rsq_egress: CHECK PASS
+   gate rsq_top: CHECK PASS   (setup 21.59 ps slow, hold 7.35 ps fast, func)
+
+The scan shift simulation flushed every chain of both levels, and the four-state simulation found no
+unknown control output after reset. The figures are those of ``flat-5`` and ``top-route-5``.
 
 What stays open
 ---------------
@@ -129,6 +167,6 @@ What stays open
   its highest 4 um 60 to ``u_egress_0``: each row's buses keep to the spine edge nearest their partitions.
   The design review's status of R7 carries this; the layout was not changed.
 - 167 nets keep an M1 patch wholly on one side of a VIA12 after the ECO of ``top-route-5``. No DRC marker
-  stands on them in the three draws, which do not cover the whole die.
+  stands in the six draws, which need not cover the whole die.
 - ``out_ready`` hold is +3.8 ps at FF in sign-off against +27.2 ps in flat timing (``flat-5``), the
   narrowest margin of the block; sign-off times the partition through its Liberty view.
