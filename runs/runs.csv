@@ -36,3 +36,4 @@ signoff-5,rsq_egress,full sign-off of the partition rebuilt from a clean checkou
 top-signoff-5,rsq_top,full sign-off on top-route-5 (28 checks pass; levels failed since the partition's run ended after it; levels passes apart),0.0310,0.000,0.0038,75,0,9781,top-signoff-5.rst
 signoff-6,rsq_egress,full sign-off of the partition rebuilt from a clean checkout of b204b52 (SIGNOFF PASS),0.035,0.000,0.012,,0,4071,top-signoff-6.rst
 top-signoff-6,rsq_top,"full sign-off on top-route-5 after the partition's run (SIGNOFF PASS, 29 checks)",0.0310,0.000,0.0038,75,0,9781,top-signoff-6.rst
+top-global-route-2,rsq_top,global route trial: spine bus lanes kept 6 um off the spine edges (not adopted),0.000,0.000,,108,,,top-signoff-6.rst

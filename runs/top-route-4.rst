@@ -64,6 +64,10 @@ tracks (``GRT-9010``: all have free tracks). 71 of them lie at the west column's
 79.8 um, beside the spine's mouth (y 114 to 118 and 170 um), where the buses leave the column. R7 of the
 design review asks for none; this stays open.
 
+Correction: the flow's overflow table counts 71 in the west column as a whole, not at its east face. The
+congestion report of the same global routes, read for ``top-signoff-6``, puts 20 of its 71 gcells at the
+face and 50 inside the column, where the crossbar is.
+
 ``make checks`` passed (floorplan and target checks of both levels: top hold buffers 4.58%, SLVT 4.83%,
 channels 9.996 um; partition utilization 61.3%). ``make gate`` passed (setup +30.09 ps at
 ``u_egress_0/out_ready``, hold +7.67 ps in both modes). ``make equiv-top`` proved the synthesized and final

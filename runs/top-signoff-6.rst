@@ -160,13 +160,25 @@ What stays open
 ---------------
 
 - Global route overflow 75 at the top against 75% of each layer's tracks (the 25% holdback), none over the
-  real tracks; the design review (R7) asks for zero. The router ends clean. A probe of the global route
-  stage of this build (the guides of each net across x = 79.23 um, the east face of the west column, with
-  each net followed through buffers to its partition) counts, in the lowest 6.3 um of the spine, 87 wires to
+  real tracks; the design review (R7) asks for zero. The router ends clean. The congestion report of this
+  build's global routes lists 71 gcells: 20 at the west column's east face (x 78 to 80 um, y 113 to 124 and
+  161 to 170 um), 50 inside the column where the crossbar is (x 18 to 71 um, y 124 to 169 um) and one
+  elsewhere. A probe of the same global routes (the guides of each net across x = 79.23 um, each net
+  followed through buffers to its partition) counts, in the lowest 6.3 um of the spine, 87 wires to
   ``u_egress_4``, 51 to ``u_egress_5`` and 32 to ``u_egress_6`` (106 on M2, 102 on M4, 22 on M6), and in
-  its highest 4 um 60 to ``u_egress_0``: each row's buses keep to the spine edge nearest their partitions.
-  The design review's status of R7 carries this; the layout was not changed.
+  its highest 4 um 60 to ``u_egress_0``. A trial at global route (``top-global-route-2``, below) did not
+  help. The layout was not changed.
 - 167 nets keep an M1 patch wholly on one side of a VIA12 after the ECO of ``top-route-5``. No DRC marker
   stands in the six draws, which need not cover the whole die.
 - ``out_ready`` hold is +3.8 ps at FF in sign-off against +27.2 ps in flat timing (``flat-5``), the
   narrowest margin of the block; sign-off times the partition through its Liberty view.
+
+A trial at global route (``top-global-route-2``)
+------------------------------------------------
+
+In a scratch copy of the flow, the spine buses' lanes (the bus stage's repeaters under each channel) were
+kept 6 um off each spine edge, to leave those bands to the near partitions' buses; the flow then ran to
+global route (``make global-route-top``, 4 threads) on this build's partition. The overflow rose from 75 to
+108 (24 gcells at the face, 75 inside the column), with setup still met at global route (``wns max 0.00``).
+The change was not adopted. Most of the overflow lies inside the column, in the crossbar's own wiring, so
+spreading the buses at the face alone can't reach zero.
