@@ -40,3 +40,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_output_gbps"
 min = 268.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 154560.0
