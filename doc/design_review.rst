@@ -32,8 +32,8 @@ Findings on the plan
        pop and the output register's load enable, with a 470 ps budget of its
        own.
      - ``+test=ready`` (ready patterns 1010, 1100 and random against the
-       model), ``+test=workload``. Flat timing at SS on ``out_ready``
-       (``make flat-timing``) has not run on extracted parasitics yet.
+       model), ``+test=workload``; ``flat-5`` (``out_ready`` setup +20.7 ps
+       at SS), ``top-signoff-6`` (hold +3.8 ps at FF), ``correlation-1``
    * - R2
      - With a four-beat output queue, room for the next cell came back six
        cycles after an extraction (two cells in six cycles, 179 Gb/s).
@@ -140,11 +140,8 @@ Findings on the plan
      - minor
      - The spine-side partition inputs are captured at the pin, so their
        budget is 600 ps and the top keeps 600 ps.
-     - In ``top-global-route-1`` the buses to ``u_egress_3`` and
-       ``u_egress_7`` meet setup by 44 ps and 56 ps at SS with ideal clocks,
-       but the bus to ``u_egress_3`` reaches its pin about 800 ps after its register
-       against the 600 ps budget. Flat timing (``make flat-timing``) has not
-       run on extracted parasitics yet.
+     - ``flat-5``: the spine inputs of every partition instance meet setup
+       at SS, by +175.5 ps at worst (``u_egress_4``)
 
 The review also checked and found sound the even and odd bank schedule at every
 arrival phase, the heap's forwarding between an insertion and the extraction
@@ -200,13 +197,13 @@ plan, and the outcome column gives where each stands in the repository.
      - The top's IR analysis had no stated load for the eight partitions, so
        it could pass with the top's own cells while eight partitions and their
        64 macros draw through its mesh.
-     - already handled, not run
+     - already handled
      - The sign-off command loads a hardened block at the top with the power
        of its own sign-off run, including its 16 mW of SRAM, so the top's
        configuration sets no power of its own for ``rsq_egress``. The rule is
        stated under Power in the specification.
-     - static IR analysis of the top, which has not run because the top is
-       not routed
+     - ``top-signoff-6`` (static drop 1.65% on VDD, 1.27% on VSS, with the
+       partitions loaded)
    * - S5
      - A good partial cell cut short by a first beat with a reserved type gave
        two drops that could pulse ``in_error`` in the same cycle.

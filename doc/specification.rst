@@ -936,8 +936,11 @@ The runs that cover each review finding are listed in *Design review*.
 
 Every run of the top-level testbench passes in the sign-off bench run. The
 models found no error and every seeded fault, as their documents record. Flat
-timing and the clock report have not yet run on extracted parasitics of both
-levels, because the top is not routed.
+timing and the clock report read the routed netlists and extracted parasitics
+of both levels. They meet setup and hold in both modes at both corners
+(``flat-5``), and *Clock report* gives the figures. Figures that involve the
+SRAM macros rest on the macro's typical view, timed with 10% derates at every
+corner, and are estimates.
 
 The sustained-workload run prints the lowest output's released rate and gives
 the activity for power. The models check the heap and the credit and multicast
