@@ -58,6 +58,8 @@ early-top:
 -include checks/flat/flat.mk
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+# the release bars fail any open item, and the run's figures are written to runs/signoff.csv
+SIGNOFF_FLAGS ?= --release --record
 SIGNOFF_LEVELS := rsq_egress rsq_top
 .PHONY: signoff layout
 layout:
@@ -67,7 +69,8 @@ layout:
 signoff: layout
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
+	    || failed="$$failed $$level"; \
 	done; \
 	for check in checks flat-timing clock-report test-scan test-xprop; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
