@@ -95,24 +95,12 @@ Findings on the plan
      - The spine is about 56 um and the west column about 80 um. The buses to
        partitions 3 and 7 and half of the data to 2 and 6 run on the reserved
        tracks over the nearer partitions.
-     - In ``top-global-route-1`` the 56.1 um spine carries 754 M4 and 474 M6
-       bus wires at the east face of the west column (64.6% and 54.1%). In
-       ``top-route-4`` (the global routes under ``top-route-5``) the overflow
-       is 75 against 75% of each layer's tracks, 71 of it in the west
-       column, with no gcell edge short of real tracks; the router then
-       finished with no violation. The zero overflow asked for is not met.
-       The congestion report of the same global routes, rebuilt for
-       ``top-signoff-6``, lists 71 gcells: 20 at the column's east face
-       (x 78 to 80 um, y 113 to 124 and 161 to 170 um), 50 inside the column
-       (x 18 to 71 um, y 124 to 169 um, 13 of them at y 142 um), where the
-       crossbar is, and one elsewhere. At the face the lowest 6.3 um of the
-       spine carries the south row's buses (87 wires to ``u_egress_4``, 51
-       to ``u_egress_5``, 32 to ``u_egress_6``; 106 on M2, 102 on M4, 22 on
-       M6), and the highest 4 um the north row's (60 to ``u_egress_0``). A
-       trial at global route that kept the spine buses' lanes 6 um off each
-       spine edge (``top-global-route-2``, not adopted) raised the overflow
-       to 108, 24 gcells at the face and 75 inside the column, so the
-       crossbar's own wiring inside the column is the larger part.
+     - Open. ``top-global-route-1``: the spine carries its buses within
+       its M4 and M6 tracks. ``top-route-4``: overflow 75 under the 25%
+       holdback, none over the real tracks, router clean; most of it lies
+       inside the west column, where about 2,800 crossbar nets cross its
+       middle. Padding the crossbar's gates stayed within the spread of
+       placer seeds (``top-global-route-3``, not adopted).
    * - R8
      - A 500 ps output budget on the partition's output link left the top
        70 ps from partition pin to port, not the 462 ps stated.

@@ -37,3 +37,4 @@ top-signoff-5,rsq_top,full sign-off on top-route-5 (28 checks pass; levels faile
 signoff-6,rsq_egress,full sign-off of the partition rebuilt from a clean checkout of b204b52 (SIGNOFF PASS),0.035,0.000,0.012,,0,4071,top-signoff-6.rst
 top-signoff-6,rsq_top,"full sign-off on top-route-5 after the partition's run (SIGNOFF PASS, 29 checks)",0.0310,0.000,0.0038,75,0,9781,top-signoff-6.rst
 top-global-route-2,rsq_top,global route trial: spine bus lanes kept 6 um off the spine edges (not adopted),0.000,0.000,,108,,,top-signoff-6.rst
+top-global-route-3,rsq_top,global route trial: one site of padding on the crossbar's gates (not adopted),0.0108,0.000,0.0005,63,,,top-global-route-3.rst

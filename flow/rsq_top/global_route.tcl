@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. lib.tcl]
 source $flow_dir/$block/setup.tcl
 source $flow_dir/$block/top_lib.tcl
 
-load_top_stage buses 0
+load_top_stage buses 0 {slow fast}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
@@ -20,13 +20,8 @@ global_route -allow_congestion -verbose -congestion_iterations 100 \
   -guide_file $build/global_route.guide \
   -congestion_report_file $build/congestion.rpt
 
-estimate_parasitics -global_routing
-set report $build/global_route.rpt
-file delete $report
-tee -file $report -append {report_wns}
-tee -file $report -append {report_tns}
-tee -file $report -append {report_checks -path_delay max -group_path_count 5 -format end}
-tee -file $report -append {report_checks -path_delay max -fields {slew cap fanout}}
+# setup at the slow corner and hold at the fast one, with ideal clocks
+report_top_stage global_route global_routing
 save_stage global_route
 
 # bus tracks: spine and partition rows, from the partitions' placed outlines
