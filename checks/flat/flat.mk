@@ -90,5 +90,26 @@ FLAT_REPORT_ENV = FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_MIN_SLACK=$(FLAT_MIN_S
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).result))
 	@$(FLAT_REPORT_ENV) tclsh checks/flat/report.tcl timing $(FLAT)/flat_timing $^
 
-clock-report: $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner).result)
-	@$(FLAT_REPORT_ENV) tclsh checks/flat/report.tcl clock $(FLAT)/clock_report $^
+# clock report, and the same figures as a document beside sign-off's
+# the document is written from extracted parasitics only. It is also written when a limit is missed, to show the
+# miss, and make fails after it.
+CLOCK_REPORT ?= doc/clock_report.rst
+CLOCK_SIGNOFF ?= $(BUILD)/signoff/rsq_top/timing
+CLOCK_CORRELATION ?= checks/flat/correlation.txt
+CLOCK_GAP_EXPLAINED ?= 10
+CLOCK_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(FLAT)/func_$(corner).result)
+CLOCK_DOCUMENT_SESSIONS = $(CLOCK_SESSIONS) $(foreach corner,$(FLAT_CORNERS),$(FLAT)/shift_$(corner).result)
+CLOCK_TIMER = $(if $(filter $(LAYOUT),$(FLAT_STA)),the layout tool,$(firstword $(FLAT_STA)))
+CLOCK_DOCUMENT_ENV = $(FLAT_REPORT_ENV) CLOCK_SIGNOFF=$(CLOCK_SIGNOFF) CLOCK_CORRELATION=$(CLOCK_CORRELATION) \
+  CLOCK_GAP_EXPLAINED=$(CLOCK_GAP_EXPLAINED) CLOCK_PARTITION_SDC=constraints/rsq_egress.sdc \
+  CLOCK_TIMER="$(CLOCK_TIMER)"
+
+clock-report: $(CLOCK_DOCUMENT_SESSIONS)
+	@status=0; \
+	$(FLAT_REPORT_ENV) tclsh checks/flat/report.tcl clock $(FLAT)/clock_report $(CLOCK_SESSIONS) || status=1; \
+	if [ "$(FLAT_PARASITICS)" = spef ]; then \
+	  $(CLOCK_DOCUMENT_ENV) tclsh checks/flat/document.tcl $(CLOCK_REPORT) $(CLOCK_DOCUMENT_SESSIONS) || exit 1; \
+	else \
+	  echo "$(CLOCK_REPORT) not written: the parasitics are estimates"; \
+	fi; \
+	exit $$status

@@ -137,6 +137,7 @@ dict for {class spec} $classes {
     }
   }
   dict set boundary $class required [expr {$mode eq $required_mode}]
+  dict set boundary $class pins $ports
 }
 
 # worst paths
