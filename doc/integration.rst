@@ -27,7 +27,10 @@ Clock and reset
 ===============
 
 The block has one clock. ``clk`` must be 952 ps in functional use and 10 ns
-in scan shift. The internal tree adds at most 646 ps from the ``clk`` pin to any
+in scan shift. The block's constraints allow 30 ps of setup and 8 ps of hold
+uncertainty for the chip's jitter and for the skew between the chip's clock
+and the block's pin, and the block was signed off with ``clk`` driven by a
+``BUFx4_ASAP7_75t_R``. The internal tree adds at most 646 ps from the ``clk`` pin to any
 flip-flop or SRAM clock pin. The block's Liberty views, written from the routed
 top at the slow, typical and fast corners (``make handoff``), carry the
 insertion delay of the built tree, so that the chip's tree can balance the block
@@ -98,8 +101,7 @@ Power
 =====
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, on the top's M8 and M9
-mesh. The
-static drop limit of 3% per rail is used up inside the block, 2% from the
+mesh. The static drop limit of 3% per rail is used up inside the block, 2% from the
 block's pins to the partitions' supply pins and 1% inside each partition. Any
 drop in the chip's grid up to the block's pins comes on top of it and belongs
 to the chip's own budget.
@@ -118,9 +120,15 @@ to the chip's own budget.
      - 1% per rail
      - M6
 
-Each of the 64 SRAM macros is taken at 2 mW. The sign-off power check of the
-partition gives 50.1 mW under the workload run, 40.0 mW of it in the macros
-(``signoff-4``). The top's grid adds one M8 strap of the far net along the
+The sign-off power check of the partition gives 50.1 mW under the workload
+run, 40.0 mW of it in the eight macros, read from the macro's typical view
+at the run's activity (``signoff-6``). That is 5 mW a macro, above the 2 mW
+that *Chimayo-RSQ specification* takes for each under Power, and the static drop below is
+analysed with it. The power check of the top gives 453.2 mW for the block,
+with each partition counted at its own run's figure (``top-signoff-6``). The
+static drop is 0.89% inside the partition (``signoff-6``) and 1.65% on
+``VDD`` and 1.27% on ``VSS`` from the block's pins to the partitions'
+(``top-signoff-6``), at most 2.54% in all against the 3% per rail. The top's grid adds one M8 strap of the far net along the
 north and south edges, where the rows of output buffers lay furthest from an
 M8 strap of one net (``top-route-4``).
 
@@ -181,6 +189,23 @@ procedure or replace those lines with a fixed clock latency. The kit has no
 layout for ``fakeram7_128x64``, so its instances stay empty cells in the GDS
 and the chip must supply the macro's layout.
 
+What is not checked
+===================
+
+* The SRAM macro has only a typical Liberty view, timed at every corner with 10% derates, so every figure
+  that rests on a macro's timing is an estimate. The kit has no layout for it, so its instances are empty
+  cells in the GDS, and LVS and DRC see only its pins and obstructions.
+* Static IR drop is analysed at both levels. Dynamic drop and current density are not, since the kit gives
+  no current limits.
+* ASAP7 has no antenna rules, so no antenna check applies.
+* The sign-off DRC judges a drawn share of each level's windows in one run (319 of the top's 1,595), and six
+  draws have passed on the top. The M1 patch beside a VIA12 that the deck flags as ``V0.M1.AUX.3`` is counted
+  over the whole layout by the project's own check.
+* Scan is checked by shifting through every chain in simulation. No ATPG patterns or fault coverage are
+  produced.
+* The block was timed with a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output. The chip's own
+  drivers, loads and wires between the twelve blocks are not in any run.
+
 Results
 =======
 
@@ -192,11 +217,11 @@ figure                                       value                       run
 ===========================================  ==========================  ==============
 block outline                                543.618 by 284.310 um       ``top-route-2``
 partition outline                            107.892 by 109.080 um       ``route-3``
-clock insertion, block pin to any sink       460.5 ps (SS), 285.3 (FF)   ``top-route-5``
-clock skew within a level, across levels     33.6 ps, 49.6 ps (SS)       ``top-route-5``
+clock insertion, block pin to any sink       460.5 ps (SS), 285.3 (FF)   ``flat-5``
+clock skew within a level, across levels     33.6 ps, 49.6 ps (SS)       ``flat-5``
 setup and hold, flat, functional mode        +20.7 ps (SS), +7.5 ps (FF) ``flat-5``
-partition power, workload run                50.1 mW, 40.0 mW in macros  ``signoff-4``
-partition static IR drop                     0.89%                       ``signoff-4``
+partition power, workload run                50.1 mW, 40.0 mW in macros  ``signoff-6``
+partition static IR drop                     0.89%                       ``signoff-6``
 block power, workload run                    453.2 mW                    ``top-signoff-6``
 hold buffers, top and partition              4.6%, 4.1% of cell area     ``top-route-5``
 SLVT share, top and partition                4.8%, 0.7% of cells         ``top-route-5``
@@ -208,9 +233,10 @@ scan chains                                  8 of the top, 1,681 to      ``top-r
 Both levels are signed off. The partition's whole run (``signoff-6``) says ``SIGNOFF PASS``, and the top's
 whole run on the layout of ``top-route-5``, made after it (``top-signoff-6``), says ``SIGNOFF PASS`` with 29
 checks: setup +31.0 ps at SS and hold +3.8 ps at FF on ``out_ready[0]``, the SDC audits, DRC, LVS, static IR
-drop (1.65% on VDD, 1.27% on VSS against the top's 2% share), routing and ``levels``. The block's power in
-that run is 453.2 mW, with each partition counted at the 50.1 mW of its own workload run.
+drop, routing and ``levels``. The clock report (*Clock report*) gives each partition's and each macro's
+insertion delay, the skew and the boundary slack of every partition instance from flat extracted timing.
 
-The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-6``, +27.2 ps in flat timing), because each goes
-from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of
-0 ps in the port table.
+The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-6``,
++27.2 ps in flat timing, a gap taken apart in the run record ``correlation-1``), because each goes from its
+input buffer straight into a partition, so the chip must hold them to the minimum input delay of 0 ps in the
+port table.
