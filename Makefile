@@ -21,6 +21,7 @@ help:
 	@echo "make test      testbench, sign-off function checks and flow checks (the CI entry)"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+	@echo "make handoff   the hand-off views of both levels, with checked stand-alone SDCs, in build/handoff"
 
 # sign-off command
 SIGNOFF := signoff
@@ -78,16 +79,4 @@ signoff: layout
 	if [ -n "$$failed" ]; then echo "not passed:$$failed"; exit 1; fi
 
 # hand-off views of both levels in one folder
-HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: layout
-	$(MAKE) views-top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/rsq_egress $(HANDOFF)/rsq_top
-	cp $(BUILD)/rsq_egress/final.gds $(BUILD)/rsq_egress/final.v $(BUILD)/rsq_egress/final.spef $(HANDOFF)/rsq_egress/
-	cp $(BUILD)/rsq_egress/views/* $(HANDOFF)/rsq_egress/
-	cp constraints/rsq_egress.sdc $(HANDOFF)/rsq_egress/
-	cp $(BUILD)/rsq_top/final.gds $(BUILD)/rsq_top/final.v $(BUILD)/rsq_top/final.spef $(HANDOFF)/rsq_top/
-	cp $(BUILD)/rsq_top/views/* $(HANDOFF)/rsq_top/
-	cp constraints/rsq_top.sdc $(HANDOFF)/rsq_top/
-	ls -l $(HANDOFF)/*
+include flow/handoff.mk

@@ -5,6 +5,9 @@ technology = db.Technology()
 technology.load(layers)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lefs.split()
+# only the LEF files named, since the reader also takes every LEF in the DEF's folder and a build folder given as
+# an absolute path then brings the partition's abstract in twice
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.macro_resolution_mode = 2
 layout = db.Layout()
 layout.read(def_path, options)

@@ -61,17 +61,17 @@ LAYER_MAP ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(EGRESS_GDS) $(EGRESS_LEF) $(TOP_FLOW)/merge_gds.py
 	$(KLAYOUT) -r $(TOP_FLOW)/merge_gds.py -rd def_path=$< -rd gds_path=$@ \
-	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(EGRESS_LEF)" -rd partition_gds=$(EGRESS_GDS) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(abspath $(EGRESS_LEF))" -rd partition_gds=$(abspath $(EGRESS_GDS)) \
 	  -rd cells="$(CELL_GDS)" -rd allow_empty=fakeram7_128x64 -rd layers=$(LAYER_MAP) \
 	  > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # pictures
 $(TOP_BUILD)/global_route.png: $(TOP_BUILD)/global_route.odb $(TOP_FLOW)/picture.tcl
-	$(TOP_ENV) EGRESS_LEF=$(EGRESS_LEF) PICTURE_DEF=$(CURDIR)/$(TOP_BUILD)/global_route.def PICTURE_PNG=$(CURDIR)/$@ \
+	$(TOP_ENV) EGRESS_LEF=$(EGRESS_LEF) PICTURE_DEF=$(abspath $(TOP_BUILD)/global_route.def) PICTURE_PNG=$(abspath $@) \
 	$(DRAW) -log $(@D)/picture.log $(TOP_FLOW)/picture.tcl > /dev/null
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl
-	$(TOP_ENV) EGRESS_LEF=$(EGRESS_LEF) PICTURE_DEF=$(CURDIR)/$(TOP_BUILD)/final.def PICTURE_PNG=$(CURDIR)/$@ \
+	$(TOP_ENV) EGRESS_LEF=$(EGRESS_LEF) PICTURE_DEF=$(abspath $(TOP_BUILD)/final.def) PICTURE_PNG=$(abspath $@) \
 	PICTURE_ROUTES=1 $(DRAW) -log $(@D)/picture_final.log $(TOP_FLOW)/picture.tcl > /dev/null
 
 .PHONY: floorplan-top place-top buses-top global-route-top clock-top route-top eco-top final-top gds-top
@@ -91,10 +91,13 @@ layout-top: final-top gds-top picture-final-top
 
 # the block's hand-off views, one corner in each session
 TOP_VIEWS := $(TOP_BUILD)/views/rsq_top.lef $(foreach corner,slow fast typical,$(TOP_BUILD)/views/rsq_top_$(corner).lib)
-$(TOP_BUILD)/views/rsq_top.lef $(TOP_BUILD)/views/rsq_top_slow.lib &: $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl
-	EGRESS_TYPICAL_LIB=$(EGRESS_LIB:_slow.lib=_typical.lib) CORNER=slow $(call top_stage,views_slow,$(TOP_FLOW)/views.tcl)
-$(TOP_BUILD)/views/rsq_top_fast.lib $(TOP_BUILD)/views/rsq_top_typical.lib: $(TOP_BUILD)/views/rsq_top_%.lib: \
-  $(TOP_BUILD)/final.odb $(TOP_FLOW)/views.tcl
-	EGRESS_TYPICAL_LIB=$(EGRESS_LIB:_slow.lib=_typical.lib) CORNER=$* $(call top_stage,views_$*,$(TOP_FLOW)/views.tcl)
+TOP_VIEW_INPUTS := $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.spef $(TOP_FLOW)/views.tcl $(TOP_LIB) \
+  $(EGRESS_FAST_LIB) $(EGRESS_LIB:_slow.lib=_typical.lib)
+top_views = EGRESS_TYPICAL_LIB=$(EGRESS_LIB:_slow.lib=_typical.lib) CORNER=$(1) $(call top_stage,views_$(1),$(TOP_FLOW)/views.tcl)
+
+$(TOP_BUILD)/views/rsq_top.lef $(TOP_BUILD)/views/rsq_top_slow.lib &: $(TOP_VIEW_INPUTS)
+	$(call top_views,slow)
+$(TOP_BUILD)/views/rsq_top_fast.lib $(TOP_BUILD)/views/rsq_top_typical.lib: $(TOP_BUILD)/views/rsq_top_%.lib: $(TOP_VIEW_INPUTS)
+	$(call top_views,$*)
 .PHONY: views-top
 views-top: $(TOP_VIEWS)
