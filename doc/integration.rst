@@ -135,59 +135,92 @@ M8 strap of one net (``top-route-4``).
 Hand-off views
 ==============
 
-``make handoff`` lays out both levels if needed, writes the top's own LEF and Liberty views (``make
-views-top``) and gathers every view in ``build/handoff/rsq_egress`` and ``build/handoff/rsq_top``. Each
-level's views come from the stage that ends its layout.
+``make handoff`` gathers the views of both levels in ``build/handoff/rsq_egress`` and
+``build/handoff/rsq_top`` from a laid-out build, and writes ``build/handoff/manifest.txt`` with each file's
+size and checksum. Every file is built from the committed sources, and none is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 43 43
+   :widths: 26 12 12 16 34
 
-   * - view
-     - partition (``rsq_egress``)
-     - block (``rsq_top``)
-   * - GDS
-     - ``build/rsq_egress/final.gds``, the kit's cell layouts merged under
-       the routed DEF, with the SRAM macros as empty cells
-     - ``build/rsq_top/final.gds``, the top's cells merged under its routed
-       DEF, with the partition's GDS placed eight times
-   * - DEF
-     - ``build/rsq_egress/final.def``
-     - ``build/rsq_top/final.def``
-   * - LEF
-     - ``build/rsq_egress/rsq_egress.lef``, the abstract with pins and
-       obstructions, without the M6 obstruction so that the top can use the
-       free tracks; the partition's own wire behind each signal pin is part
-       of the pin, and each M6 supply strap is written as one piece around
-       each of its V5 cuts
-     - ``build/rsq_top/views/rsq_top.lef``
-   * - Liberty
-     - ``build/rsq_egress/rsq_egress_slow.lib``, ``_fast.lib`` and
-       ``_typical.lib``, each written in a session of its own from the routed
-       database with extracted parasitics and without the input drivers,
-       which the top supplies
-     - ``build/rsq_top/views/rsq_top_slow.lib``, ``_fast.lib`` and
-       ``_typical.lib``
-   * - netlist
-     - ``build/rsq_egress/final.v``, the routed netlist without fill and tap
-       cells
-     - ``build/rsq_top/final.v``
-   * - SPEF
-     - ``build/rsq_egress/final.spef``, one file for both corners, since the
-       kit has one set of extraction rules
-     - ``build/rsq_top/final.spef``
-   * - SDC
-     - ``constraints/rsq_egress.sdc``
-     - ``constraints/rsq_top.sdc``
+   * - file
+     - level
+     - corner or mode
+     - make target
+     - how it was checked
+   * - ``LEVEL.odb``, ``LEVEL.def``
+     - both
+     - none
+     - ``final-egress``, ``final-top``
+     - the DEF is what sign-off reads. The database is in the layout
+       tool's own format
+   * - ``LEVEL.gds``
+     - both
+     - none
+     - ``gds-egress``, ``gds-top``
+     - DRC and LVS in sign-off. The SRAM macros are empty cells
+   * - ``LEVEL.v``, ``LEVEL.spef``
+     - both
+     - none
+     - ``final-egress``, ``final-top``
+     - equivalence with the RTL (``make equiv-egress``, ``make equiv-top``),
+       and flat timing, whose clock report names their checksums
+   * - ``rsq_egress.lef``
+     - partition
+     - none
+     - ``abstract-egress``
+     - the top is placed, routed and signed off against it
+   * - ``rsq_top.lef``
+     - block
+     - none
+     - ``views-top``
+     - written from the routed top. No chip has been placed with it
+   * - ``rsq_egress_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - partition
+     - SS, TT, FF
+     - ``abstract-egress``
+     - one session a corner, without input drivers. The top's sign-off
+       times every partition instance with them (``top-signoff-6``), and
+       the fast view agrees with flat timing within 0.5 ps on ``out_ready``
+       (``correlation-1``)
+   * - ``rsq_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - block
+     - SS, TT, FF
+     - ``views-top``
+     - one session a corner, without input drivers. Not timed against the
+       flat block
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - both
+     - ``func``, ``shift``
+     - ``handoff``
+     - written by the timer from the level's constraints on the final
+       layout, with the reference pin of the port budgets named and its
+       latency at SS and FF in a comment. Read back without the sign-off
+       command's SDC library or any environment variable, every port's
+       slack equals the original constraints' within 0.1 ps, with both
+       corners loaded and with each alone. ``make handoff-sdc-selftest``
+       shows the check failing on a port delay moved by 1 ps
+   * - ``rsq_egress_budget.rst``
+     - partition
+     - ``func``, ``shift``
+     - ``handoff``
+     - the port budget set of the partition, read from its checked SDCs,
+       the same for all eight placements in the top's netlist
+   * - ``clock_report.rst``
+     - partition
+     - none
+     - ``clock-report``
+     - the clock report (*Clock report*), with the boundary slack of every
+       partition instance in flat timing
 
-The partition's views are also copied into ``build/rsq_egress/views/``, where
-the top's sign-off configuration reads them. Each SDC takes its mode (``func``
-or ``shift``) from the environment variable ``SIGNOFF_MODE`` and sets its port
-budgets from the mean clock arrival through a procedure of the sign-off
-command's SDC library, so a chip flow that reads it must provide that
-procedure or replace those lines with a fixed clock latency. The kit has no
-layout for ``fakeram7_128x64``, so its instances stay empty cells in the GDS
-and the chip must supply the macro's layout.
+The committed constraints (``constraints/``) take their mode from the environment variable ``SIGNOFF_MODE``
+and set the port budgets through a procedure of the sign-off command's SDC library, so the chip should read
+the stand-alone SDCs instead. Those name the register that the procedure chose with both corners loaded. The
+sign-off command chooses it again at each corner, and may choose another register (the clock report gives
+sign-off's), so a port's slack read with the stand-alone SDC can differ from sign-off's by a few ps. The top's
+timing view leaves out the constraints' false path to ``scan_out`` in ``func``, so it times those outputs
+more tightly than the block's own constraints do. The kit has no layout for ``fakeram7_128x64``, so the chip
+must supply the macro's layout.
 
 What is not checked
 ===================
@@ -212,23 +245,23 @@ Results
 The RTL is frozen, and both levels are laid out at the frozen outline to GDS.
 The figures below are from the run records named beside them.
 
-===========================================  ==========================  ==============
-figure                                       value                       run
-===========================================  ==========================  ==============
-block outline                                543.618 by 284.310 um       ``top-route-2``
-partition outline                            107.892 by 109.080 um       ``route-3``
-clock insertion, block pin to any sink       460.5 ps (SS), 285.3 (FF)   ``flat-5``
-clock skew within a level, across levels     33.6 ps, 49.6 ps (SS)       ``flat-5``
-setup and hold, flat, functional mode        +20.7 ps (SS), +7.5 ps (FF) ``flat-5``
-partition power, workload run                50.1 mW, 40.0 mW in macros  ``signoff-6``
-partition static IR drop                     0.89%                       ``signoff-6``
-block power, workload run                    453.2 mW                    ``top-signoff-6``
-hold buffers, top and partition              4.6%, 4.1% of cell area     ``top-route-5``
-SLVT share, top and partition                4.8%, 0.7% of cells         ``top-route-5``
-scan chains                                  8 of the top, 1,681 to      ``top-route-2``
-                                             1,682 flops, and 4 in each
-                                             partition, 1,473 to 1,474
-===========================================  ==========================  ==============
+========================================  ============================  =================
+figure                                    value                         run
+========================================  ============================  =================
+block outline                             543.618 by 284.310 um         ``top-route-2``
+partition outline                         107.892 by 109.080 um         ``route-3``
+clock insertion, block pin to any sink    460.5 ps (SS), 285.3 ps (FF)  ``flat-5``
+clock skew within a level, across levels  33.6 ps, 49.6 ps (SS)         ``flat-5``
+setup and hold, flat, functional mode     +20.7 ps (SS), +7.5 ps (FF)   ``flat-5``
+partition power, workload run             50.1 mW, 40.0 mW in macros    ``signoff-6``
+partition static IR drop                  0.89%                         ``signoff-6``
+block power, workload run                 453.2 mW                      ``top-signoff-6``
+hold buffers, top and partition           4.6%, 4.1% of cell area       ``top-route-5``
+SLVT share, top and partition             4.8%, 0.7% of cells           ``top-route-5``
+scan chains                               8 of the top, 1,681 to        ``top-route-2``
+                                          1,682 flops, and 4 in each
+                                          partition, 1,473 to 1,474
+========================================  ============================  =================
 
 Both levels are signed off. The partition's whole run (``signoff-6``) says ``SIGNOFF PASS``, and the top's
 whole run on the layout of ``top-route-5``, made after it (``top-signoff-6``), says ``SIGNOFF PASS`` with 29
