@@ -264,8 +264,9 @@ survivors when it does not.
        two edges after the release at the earliest, which is when
        ``egress_live_q`` rises. ``accept_enable`` is therefore the same
        without its second term.
-     - nothing at the ports; a formal proof that ``time_set`` implies
-       ``egress_live_q``
+     - the RTL assertion ``live_follows_partitions`` in ``rsq_top``
+       (``egress_live_q`` equals the partitions' pin stage one edge later),
+       which fails under the mutation in ``+test=workload``
    * - top 18
      - bit 10 of ``next_key`` of heap level 4 in ``u_egress_4`` inverted
        while it holds
@@ -273,14 +274,18 @@ survivors when it does not.
        level 4, so ``next_insert`` is low in the next cycle, and level 5 and
        the forwarding comparisons use ``next_key`` only while it is high. The
        next insertion loads the key again.
-     - a formal property on ``next_key``
+     - the RTL assertion ``next_key_held`` in ``rsq_heap_level``
+       (``next_key`` changes only at an edge with an insertion), which
+       fails under the mutation in ``+test=workload``
    * - top 29
      - ``found[0][68]`` stuck at 0 in the free-slot search of ``u_egress_3``
      - Slot 68 then looks taken whenever slot 69 is taken, and the search
        returns another free slot. With 127 credits for 128 slots at least two
        slots are free at every allocation, so a free slot is always found, and
        no port shows which slot holds a cell.
-     - a formal property that ``free_pointer`` is the lowest free slot
+     - the RTL assertion ``lowest_free_slot`` in ``rsq_buffer_manager``
+       (``free_pointer`` is the lowest slot free in the cycle before), which
+       fails under the mutation in ``+test=workload``
    * - partition 7
      - clock inverted at the clock gate of heap level 6, the leaves
      - The leaves then load at the falling edge, from inputs that are already
@@ -295,6 +300,12 @@ survivors when it does not.
        only ``next_node`` changes, and ``next_insert`` and ``next_extract`` are
        low in the next cycle, so level 4 never uses it.
      - power, from the clock activity of the level
+
+The three assertions of the top's survivors are evaluated by every RTL run of the testbench, as the
+RTL's other assertions are, and not by netlist runs. Each was seen to fail with its survivor's mutation
+applied by hand to a copy of the RTL (run record ``mutants-1``). The mutant check cannot show it, because it
+simulates a flattened netlist of each mutant, which keeps no assertion, so these survivors stay in its
+report as before.
 
 Partition survivor 99, the ``~rst_n`` term of the clock gate enable of heap
 level 5 stuck at 0, does show at the ports. A reset that comes while level 5

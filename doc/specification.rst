@@ -833,7 +833,9 @@ RTL freeze
 ==========
 
 The RTL was frozen at commit ``3414d7a``. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. Since the freeze, three assertions have
+been added for the mutant survivors of *Design review* (run record
+``mutants-1``). They change no logic, and synthesis gives the same netlists.
 
 The partition's outline follows from the routed partition of ``route-1``, whose
 cells, taps and macros took 7,014 um2, 66.0% of its core of 103.032 by 103.140

@@ -74,5 +74,8 @@ module rsq_buffer_manager
   double_allocation: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) allocate |-> free_map[free_pointer]);
   stale_pointer: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) allocate |=> !allocate);
   double_release: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) release_valid |-> !free_map[release_slot]);
+  lowest_free_slot: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    $past(rst_n) === 1'b1 && $past(free_map) != '0 |->
+    (($past(free_map) >> free_pointer) & SLOTS'(1)) != '0 && ($past(free_map) & ((SLOTS'(1) << free_pointer) - SLOTS'(1))) == '0);
 
 endmodule

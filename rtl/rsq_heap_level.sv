@@ -297,4 +297,13 @@ module rsq_heap_level #(
     end
   end
 
+  // checks
+  // The next level reads the key only in the cycle after an insertion, so it must hold at every other edge.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk)
+    if (!rst_n)
+      checks_on <= 1'b1;
+
+  next_key_held: assert property (@(posedge clk) disable iff (!checks_on) !op_insert |=> next_key === $past(next_key));
+
 endmodule

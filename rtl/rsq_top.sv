@@ -299,4 +299,13 @@ module rsq_top
     .scan_out     (scan_out[TOP_CHAINS + 7*EGRESS_CHAINS +: EGRESS_CHAINS])
   );
 
+  // checks
+  // The release stage is a copy of the partitions' pin stage, so the two must agree one edge apart.
+  logic checks_on = 1'b0;
+  always_ff @(posedge clk)
+    if (!sync_rst_n)
+      checks_on <= 1'b1;
+
+  live_follows_partitions: assert property (@(posedge clk) disable iff (!checks_on) egress_live_q === $past(&egress_rst_n_q));
+
 endmodule

@@ -38,3 +38,5 @@ signoff-6,rsq_egress,full sign-off of the partition rebuilt from a clean checkou
 top-signoff-6,rsq_top,"full sign-off on top-route-5 after the partition's run (SIGNOFF PASS, 29 checks)",0.0310,0.000,0.0038,75,0,9781,top-signoff-6.rst
 top-global-route-2,rsq_top,global route trial: spine bus lanes kept 6 um off the spine edges (not adopted),0.000,0.000,,108,,,top-signoff-6.rst
 top-global-route-3,rsq_top,global route trial: one site of padding on the crossbar's gates (not adopted),0.0108,0.000,0.0005,63,,,top-global-route-3.rst
+correlation-1,rsq_top,"out_ready hold at FF taken apart between sign-off (+3.8 ps) and flat timing (+27.2 ps): reference register 19.9 ps, extraction 3.2 ps",,,0.0038,,,,correlation-1.rst
+mutants-1,rsq_top,"RTL assertions for the top's mutant survivors 9, 18 and 29, each seen to fail under its mutation applied by hand",,,,,,,mutants-1.rst
