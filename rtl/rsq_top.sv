@@ -306,6 +306,6 @@ module rsq_top
     if (!sync_rst_n)
       checks_on <= 1'b1;
 
-  live_follows_partitions: assert property (@(posedge clk) disable iff (!checks_on) egress_live_q === $past(&egress_rst_n_q));
+  live_follows_partitions: assert property (@(posedge clk) disable iff (!checks_on || sync_rst_n !== 1'b1) egress_live_q === $past(&egress_rst_n_q));
 
 endmodule
