@@ -41,3 +41,9 @@ the survivors as before (top 29 as a survivor, 9 and 18 proved equivalent when t
 limit). A second bench of the top (``[[extra_bench]]``) with the same properties bound into the design and a
 checker at the buffer macros' pins did catch 29 in the mutant check, but a bench may not reach inside the
 design, so it was not kept. The partition's survivors 7 and 29 are unchanged.
+
+The first whole sign-off run of the partition after the change failed ``gatesim`` on seed 2: its gate-level
+runs keep the top as RTL, and with random power-up values ``live_follows_partitions`` compared the two reset
+stages in the first cycles of reset, before either had taken it. The assertion is now judged only while
+``sync_rst_n`` is high, like the RTL's other assertions, and the partition's ``gatesim`` then passed its four
+items (``--only gatesim``).
