@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tests/xprop/xprop.mk
 -include checks/checks.mk
 -include checks/gate.mk
+-include checks/side_patches.mk
 
 .PHONY: help
 help:
@@ -46,6 +47,7 @@ test-flow:
 	$(MAKE) $(CI_TOP_STAGE)
 	$(MAKE) early-egress early-top
 	$(MAKE) checks
+	$(MAKE) side-patches
 	$(MAKE) gate
 	$(MAKE) equiv-egress
 	$(MAKE) equiv-top
@@ -59,8 +61,9 @@ early-top:
 -include checks/flat/flat.mk
 
 # every level from a clean checkout to GDS, then the sign-off command and the project's own checks
-# the release bars fail any open item, and the run's figures are written to runs/signoff.csv
-SIGNOFF_FLAGS ?= --release --record
+# The release bars fail any open item and compare the figures with runs/signoff.csv. The command writes that
+# record only in a run without the bars: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS ?= --release
 SIGNOFF_LEVELS := rsq_egress rsq_top
 .PHONY: signoff layout
 layout:
@@ -73,7 +76,7 @@ signoff: layout
 	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level -j $(SIGNOFF_JOBS) \
 	    || failed="$$failed $$level"; \
 	done; \
-	for check in checks flat-timing clock-report test-scan test-xprop; do \
+	for check in checks side-patches flat-timing clock-report test-scan test-xprop; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "not passed:$$failed"; exit 1; fi

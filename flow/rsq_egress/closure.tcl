@@ -22,11 +22,13 @@ set hold_buffer_percent 10
 set routing_hold_margin 11
 
 # routing
-# the partition routes on M1 to M6, and M6 keeps only its own two tracks in three
+# the partition routes on M2 to M6, and M6 keeps only its own two tracks in three
 set route_adjustment 0.10
 # worst setup slack, in ps, at global routing below which detailed routing is not started
 set route_setup_floor -10
-set route_bottom_layer M1
+# M1 holds only the cells' pins, so every VIA12 lands inside its pin. Routed on M1, the router jogged to vias
+# beside the pins' short stubs and filled the notches with M1 patches on one side of the via (V0.M1.AUX.3).
+set route_bottom_layer M2
 set route_top_layer M6
 
 # finishing

@@ -68,52 +68,39 @@ while 1 {
 }
 puts "[llength $unloaded] unloaded repair cells removed: [lsort $unloaded]"
 
-# nets with M1 side patches are routed again
-# The router sometimes widens M1 beside a VIA12 with a patch that lies wholly on one side of the via. Over the
-# V0 of a cell's pin that leaves V0 and M1 of unequal width, which the sign-off DRC flags (V0.M1.AUX.3: on
-# _34037_ in top-signoff-2 and on net13670 in top-signoff-4, each with two 7 nm patches beside a VIA12).
-proc side_patch_nets {} {
-  set found {}
-  set decoder [odb::dbWireDecoder]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
-      continue
-    }
-    $decoder begin $wire
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$op == $odb::dbWireDecoder_RECT && [[$decoder getLayer] getName] eq "M1"} {
-        lassign [$decoder getRect] xlo ylo xhi yhi
-        if {$xhi <= 0 || $xlo >= 0} {
-          lappend found $net
-          break
-        }
-      }
-    }
-  }
-  return $found
-}
-set patched [side_patch_nets]
-foreach net $patched {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "M1 side patches: [llength $patched] nets routed again"
-
 # out_ready has a window of about 85 ps at the slow corner between the partition's setup and hold, so the hold
 # buffers of the earlier stages come out of its paths and the repair below puts back what the routes need
+# Earlier hold repair can also size the port's input buffer into a delay cell (an HB2xp67 on all eight ports in the
+# first build with the partition routed from M2 up), which is sized back to a plain buffer.
 set ready_buffers {}
+set ready_resized {}
 foreach port [get_ports out_ready*] {
   set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
   while {[llength [set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB)} $master]} {
       break
     }
     if {[string match hold* [$inst getName]]} {
       lappend ready_buffers [$inst getName]
+    } elseif {[regsub {^HB[0-9]+xp67} $master BUFx2 buffer]} {
+      set held_inst [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster $buffer]
+      $inst setDoNotTouch $held_inst
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$pin_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$pin_net getWire]
+        }
+      }
+      lappend ready_resized $inst
     }
     set net [[$inst findITerm Y] getNet]
   }
 }
+puts "out_ready: [llength $ready_resized] port buffers sized back from delay cells"
 puts "out_ready: [llength $ready_buffers] hold buffers taken out"
 if {[llength $ready_buffers] > 0} {
   remove_buffers [get_cells $ready_buffers]
@@ -128,6 +115,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
+}
+# a buffer sized back can be wider than the delay cell that it replaces
+foreach inst $ready_resized {
+  $inst setPlacementStatus PLACED
 }
 
 # the output-valid reset chains' root drives eight chain heads with 37 fF, at 118 ps of slew at SS, and flat timing
@@ -222,21 +213,6 @@ global_route -end_incremental
 
 detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
-# the new routes can make side patches again: those nets get up to two more rounds
-for {set round 1} {$round <= 2} {incr round} {
-  set patched [side_patch_nets]
-  puts "M1 side patches after the ECO's routes, round $round: [llength $patched] nets"
-  if {[llength $patched] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach net $patched {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $route_bottom_layer \
-    -top_routing_layer $route_top_layer -verbose 1
-}
 if {[check_antennas -report_file $build/eco_antenna.rpt] > 0} {
   error "antenna violations after the ECO's routes, see $build/eco_antenna.rpt"
 }

@@ -27,7 +27,7 @@ clear_channels
 global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
 check_placement -verbose
 
-# detailed routes on M1 to M7, M8 and M9 being the grid's
+# detailed routes on M2 to M7, M8 and M9 being the grid's and M1 holding only pins
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer $route_top_layer -verbose 1
 

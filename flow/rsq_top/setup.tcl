@@ -90,7 +90,8 @@ set route_edge_margin 1.2
 set routing_hold_margin 5
 # hold margin of the ECO on the extracted routes
 set eco_hold_margin 2
-set route_bottom_layer M1
+# M1 holds only the cells' pins, as in the partition
+set route_bottom_layer M2
 set route_top_layer M7
 
 # finishing
