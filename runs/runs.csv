@@ -40,3 +40,4 @@ top-global-route-2,rsq_top,global route trial: spine bus lanes kept 6 um off the
 top-global-route-3,rsq_top,global route trial: one site of padding on the crossbar's gates (not adopted),0.0108,0.000,0.0005,63,,,top-global-route-3.rst
 correlation-1,rsq_top,"out_ready hold at FF taken apart between sign-off (+3.8 ps) and flat timing (+27.2 ps): reference register 19.9 ps, extraction 3.2 ps",,,0.0038,,,,correlation-1.rst
 mutants-1,rsq_top,"RTL assertions for the top's mutant survivors 9, 18 and 29, each seen to fail under its mutation applied by hand",,,,,,,mutants-1.rst
+side-patches-1,rsq_top,"routing from M2 at both levels: no M1 patch beside a VIA12 (partition 156, top 222 and 171 after the ECO before), router clean",0.0243,0.000,0.0075,,0,,side-patches-1.rst
