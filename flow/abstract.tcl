@@ -166,6 +166,70 @@ proc strap_pieces {net_name rect} {
   return $pieces
 }
 
+# cuts behind the pins
+# The top lands its VIA56 on a pin of the edge band, where the partition's own VIA56 on the same wire can lie
+# closer than the V5 spacing (32 nm at a pin of u_egress_6 in a DRC draw of the top), since the abstract had no
+# cut layer. Each V5 cut within the band that touches a pin's M5 joins that pin's port, so the top's router
+# either lands on it or keeps its spacing, and any other is an obstruction.
+set cut_layer [[ord::get_db_tech] findLayer V5]
+set pin_layer_rects {}
+foreach entry $pin_rects {
+  lassign $entry name layer rect
+  if {$layer eq "M5"} {
+    lappend pin_layer_rects [list $name $rect]
+  }
+}
+dict for {name shapes} $joined {
+  foreach shape $shapes {
+    lassign $shape layer rect
+    if {$layer eq "M5"} {
+      lappend pin_layer_rects [list $name $rect]
+    }
+  }
+}
+set cut_obstructions {}
+set cut_ports 0
+set shape [odb::dbShape]
+set iterator [odb::dbWireShapeItr]
+foreach net [$db_block getNets] {
+  if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] || [set via [$shape getTechVia]] eq "NULL"} {
+      continue
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] ne $cut_layer} {
+        continue
+      }
+      set rect [lmap value [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]] { format %.3f [expr {$value / double($dbu)}] }]
+      if {![rect_in_band $rect]} {
+        continue
+      }
+      set owner ""
+      foreach entry $pin_layer_rects {
+        lassign $entry name pin_rect
+        if {[rects_touch $rect $pin_rect]} {
+          set owner $name
+          break
+        }
+      }
+      if {$owner ne ""} {
+        dict lappend joined $owner [list V5 $rect]
+        incr cut_ports
+      } else {
+        lappend cut_obstructions "        RECT  [join $rect { }] ;"
+      }
+    }
+  }
+}
+set cut_obstructions [lsort -unique $cut_obstructions]
+puts "abstract: V5 cuts within the edge band, $cut_ports on pins and [llength $cut_obstructions] obstructions"
+
 # second pass: write the abstract
 set kept {}
 set pin ""
@@ -215,6 +279,13 @@ foreach line $lines {
   incr index
 }
 puts "abstract: supply straps written as $pieces pieces"
+if {[llength $cut_obstructions]} {
+  set obstruction_start [lsearch -regexp $kept {^\s*OBS\s*$}]
+  if {$obstruction_start < 0} {
+    error "the abstract has no OBS section for the V5 cuts"
+  }
+  set kept [linsert $kept [expr {$obstruction_start + 1}] "      LAYER V5 ;" {*}$cut_obstructions]
+}
 set lef [open $build/$block.lef w]
 puts -nonewline $lef [join $kept \n]
 close $lef
