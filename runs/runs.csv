@@ -41,3 +41,9 @@ top-global-route-3,rsq_top,global route trial: one site of padding on the crossb
 correlation-1,rsq_top,"out_ready hold at FF taken apart between sign-off (+3.8 ps) and flat timing (+27.2 ps): reference register 19.9 ps, extraction 3.2 ps",,,0.0038,,,,correlation-1.rst
 mutants-1,rsq_top,"RTL assertions for the top's mutant survivors 9, 18 and 29, each seen to fail under its mutation applied by hand",,,,,,,mutants-1.rst
 side-patches-1,rsq_top,"routing from M2 at both levels: no M1 patch beside a VIA12 (partition 156, top 222 and 171 after the ECO before), router clean",0.0243,0.000,0.0075,,0,,side-patches-1.rst
+route-4,rsq_egress,"layout routed from M2, no M1 side patch (0 of 156 before)",0.0237,0.000,0.0126,,0,4073.6,top-signoff-7.rst
+signoff-7,rsq_egress,"full sign-off of route-4 (SIGNOFF PASS, after the top assertion was judged outside reset); DRC seeds 2 and 3 pass",0.0355,0.000,0.0104,,0,4073.6,top-signoff-7.rst
+top-route-6,rsq_top,"layout routed from M2 on route-4's views (router clean)",0.0247,0.000,0.0075,96,0,,top-signoff-7.rst
+top-signoff-7,rsq_top,"full sign-off of top-route-6 (SIGNOFF PASS, 29 checks); DRC seed 2 failed on one V5 spacing marker at u_egress_6/in_data[158]",0.0381,0.000,0.0019,96,1,9785,top-signoff-7.rst
+top-route-7,rsq_top,"layout on the abstract with the partition's V5 cuts (router clean, no V5 spacing marker in the whole GDS)",0.0106,0.000,0.0082,139,0,,top-signoff-7.rst
+flat-6,rsq_top,flat timing of route-4 and top-route-7 (met),0.0115,0.000,0.0082,,0,,top-signoff-7.rst
