@@ -100,7 +100,8 @@ Findings on the plan
        holdback, none over the real tracks, router clean; most of it lies
        inside the west column, where about 2,800 crossbar nets cross its
        middle. Padding the crossbar's gates stayed within the spread of
-       placer seeds (``top-global-route-3``, not adopted).
+       placer seeds (``top-global-route-3``, not adopted). On
+       ``top-route-7`` the overflow is 139, router clean.
    * - R8
      - A 500 ps output budget on the partition's output link left the top
        70 ps from partition pin to port, not the 462 ps stated.

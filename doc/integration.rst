@@ -231,9 +231,10 @@ What is not checked
 * Static IR drop is analysed at both levels. Dynamic drop and current density are not, since the kit gives
   no current limits.
 * ASAP7 has no antenna rules, so no antenna check applies.
-* The sign-off DRC judges a drawn share of each level's windows in one run (319 of the top's 1,595), and six
-  draws have passed on the top. The M1 patch beside a VIA12 that the deck flags as ``V0.M1.AUX.3`` is counted
-  over the whole layout by the project's own check.
+* The sign-off DRC judges a drawn share of each level's windows in one run (319 of the top's 1,595). Both
+  levels route from M2, so M1 holds only the cells' pins, and the project's own check (``make side-patches``)
+  finds no M1 patch beside a VIA12, the shape behind the ``V0.M1.AUX.3`` markers of earlier layouts, over the
+  whole of each routed stage.
 * Scan is checked by shifting through every chain in simulation. No ATPG patterns or fault coverage are
   produced.
 * The block was timed with a ``BUFx4_ASAP7_75t_R`` on every input and 5 fF on every output. The chip's own
