@@ -122,13 +122,13 @@ to the chip's own budget.
 
 The sign-off power check of the partition gives 50.1 mW under the workload
 run, 40.0 mW of it in the eight macros, read from the macro's typical view
-at the run's activity (``signoff-6``). That is 5 mW a macro, above the 2 mW
+at the run's activity (``signoff-7``). That is 5 mW a macro, above the 2 mW
 that *Chimayo-RSQ specification* takes for each under Power, and the static drop below is
-analysed with it. The power check of the top gives 453.2 mW for the block,
-with each partition counted at its own run's figure (``top-signoff-6``). The
-static drop is 0.89% inside the partition (``signoff-6``) and 1.65% on
-``VDD`` and 1.27% on ``VSS`` from the block's pins to the partitions'
-(``top-signoff-6``), at most 2.54% in all against the 3% per rail. The top's grid adds one M8 strap of the far net along the
+analysed with it. The power check of the top gives 454.1 mW for the block,
+with each partition counted at its own run's figure (``top-signoff-7``). The
+static drop is 0.89% inside the partition (``signoff-7``) and at most 1.57%
+from the block's pins to the partitions' (``top-signoff-7``), at most 2.46% in
+all against the 3% per rail. The top's grid adds one M8 strap of the far net along the
 north and south edges, where the rows of output buffers lay furthest from an
 M8 strap of one net (``top-route-4``).
 
@@ -180,7 +180,7 @@ size and checksum. Every file is built from the committed sources, and none is c
      - SS, TT, FF
      - ``abstract-egress``
      - one session a corner, without input drivers. The top's sign-off
-       times every partition instance with them (``top-signoff-6``), and
+       times every partition instance with them (``top-signoff-7``), and
        the fast view agrees with flat timing within 0.5 ps on ``out_ready``
        (``correlation-1``)
    * - ``rsq_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -251,26 +251,27 @@ figure                                    value                         run
 ========================================  ============================  =================
 block outline                             543.618 by 284.310 um         ``top-route-2``
 partition outline                         107.892 by 109.080 um         ``route-3``
-clock insertion, block pin to any sink    460.5 ps (SS), 285.3 ps (FF)  ``flat-5``
-clock skew within a level, across levels  33.6 ps, 49.6 ps (SS)         ``flat-5``
-setup and hold, flat, functional mode     +20.7 ps (SS), +7.5 ps (FF)   ``flat-5``
-partition power, workload run             50.1 mW, 40.0 mW in macros    ``signoff-6``
-partition static IR drop                  0.89%                         ``signoff-6``
-block power, workload run                 453.2 mW                      ``top-signoff-6``
-hold buffers, top and partition           4.6%, 4.1% of cell area       ``top-route-5``
-SLVT share, top and partition             4.8%, 0.7% of cells           ``top-route-5``
+clock insertion, block pin to any sink    457.7 ps (SS), 285.8 ps (FF)  ``flat-6``
+clock skew within a level, across levels  36.4 ps, 48.4 ps (SS)         ``flat-6``
+setup and hold, flat, functional mode     +11.5 ps (SS), +8.2 ps (FF)   ``flat-6``
+partition power, workload run             50.2 mW, 40.0 mW in macros    ``signoff-7``
+partition static IR drop                  0.89%                         ``signoff-7``
+block power, workload run                 454.1 mW                      ``top-signoff-7``
+hold buffers, top and partition           4.95%, 4.2% of cell area      ``top-route-7``
+SLVT share, top and partition             4.8%, 0.7% of cells           ``top-route-7``
 scan chains                               8 of the top, 1,681 to        ``top-route-2``
                                           1,682 flops, and 4 in each
                                           partition, 1,473 to 1,474
 ========================================  ============================  =================
 
-Both levels are signed off. The partition's whole run (``signoff-6``) says ``SIGNOFF PASS``, and the top's
-whole run on the layout of ``top-route-5``, made after it (``top-signoff-6``), says ``SIGNOFF PASS`` with 29
-checks: setup +31.0 ps at SS and hold +3.8 ps at FF on ``out_ready[0]``, the SDC audits, DRC, LVS, static IR
-drop, routing and ``levels``. The clock report (*Clock report*) gives each partition's and each macro's
-insertion delay, the skew and the boundary slack of every partition instance from flat extracted timing.
+The partition's whole run (``signoff-7``) says ``SIGNOFF PASS``. The top's whole run on ``top-route-6``
+(``top-signoff-7``) says ``SIGNOFF PASS`` with 29 checks, setup +38.1 ps at SS and hold +1.9 ps at FF on
+``out_ready[6]``, but a second draw of DRC windows found one V5 spacing marker at a partition pin. The top
+laid out on the corrected abstract (``top-route-7``) has none in its whole GDS, and its whole sign-off run is
+open. The clock report (*Clock report*) gives each partition's and each macro's insertion delay, the skew and
+the boundary slack of every partition instance from flat extracted timing.
 
-The ``out_ready`` inputs have the narrowest hold margin of the block (+3.8 ps at FF in ``top-signoff-6``,
-+27.2 ps in flat timing, a gap taken apart in the run record ``correlation-1``), because each goes from its
-input buffer straight into a partition, so the chip must hold them to the minimum input delay of 0 ps in the
-port table.
+The ``out_ready`` inputs have the narrowest hold margin of the block (+1.9 ps at FF in ``top-signoff-7``,
+about 20 ps more in flat timing, a gap taken apart in the run record ``correlation-1``), because each goes
+from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of 0 ps
+in the port table.
