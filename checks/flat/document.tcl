@@ -682,10 +682,11 @@ put [table {corner "flat mean" "sign-off reference" "sign-off register"} $refere
 put ""
 set explained [dict filter $correlation script {key data} { expr {abs([dict get $data gap]) > $gap_limit} }]
 if {[dict size $explained]} {
-  paragraph "Each gap over $gap_limit ps was taken apart on its worst path, with ``report_checks -through`` the\
-  partition pin in a flat session and in a session of the top as sign-off times it (the partition's Liberty\
-  view and sign-off's own SPEF), which gives sign-off's slack again within 0.7 ps. Arrivals are quoted from\
-  those sessions."
+  paragraph "Each gap over $gap_limit ps has an explanation below, which names the runs whose paths it was\
+  taken from. Those paths were read with ``report_checks -through`` the partition pin in a flat session and in\
+  a session of the top as sign-off times it (the partition's Liberty view and sign-off's own SPEF), which gave\
+  sign-off's slack again within 0.7 ps. An explanation that names earlier runs gives the cause found there,\
+  and the paths of this run were not taken apart again."
   dict for {key data} $explained {
     paragraph "``[lindex $key 0]`` [lindex $key 1] at [dict get $corner_name [dict get $data corner]],\
       [slack [dict get $data gap]] ps. [dict get $explanations $key]" "* " "  "
