@@ -124,10 +124,10 @@ The sign-off power check of the partition gives 50.1 mW under the workload
 run, 40.0 mW of it in the eight macros, read from the macro's typical view
 at the run's activity (``signoff-7``). That is 5 mW a macro, above the 2 mW
 that *Chimayo-RSQ specification* takes for each under Power, and the static drop below is
-analysed with it. The power check of the top gives 454.1 mW for the block,
-with each partition counted at its own run's figure (``top-signoff-7``). The
-static drop is 0.89% inside the partition (``signoff-7``) and at most 1.57%
-from the block's pins to the partitions' (``top-signoff-7``), at most 2.46% in
+analysed with it. The power check of the top gives 454.4 mW for the block,
+with each partition counted at its own run's figure (``top-signoff-8``). The
+static drop is 0.89% inside the partition (``signoff-7``) and at most 1.70%
+from the block's pins to the partitions' (``top-signoff-8``), at most 2.59% in
 all against the 3% per rail. The top's grid adds one M8 strap of the far net along the
 north and south edges, where the rows of output buffers lay furthest from an
 M8 strap of one net (``top-route-4``).
@@ -256,7 +256,7 @@ clock skew within a level, across levels  36.4 ps, 48.4 ps (SS)         ``flat-6
 setup and hold, flat, functional mode     +11.5 ps (SS), +8.2 ps (FF)   ``flat-6``
 partition power, workload run             50.2 mW, 40.0 mW in macros    ``signoff-7``
 partition static IR drop                  0.89%                         ``signoff-7``
-block power, workload run                 454.1 mW                      ``top-signoff-7``
+block power, workload run                 454.4 mW                      ``top-signoff-8``
 hold buffers, top and partition           4.95%, 4.2% of cell area      ``top-route-7``
 SLVT share, top and partition             4.8%, 0.7% of cells           ``top-route-7``
 scan chains                               8 of the top, 1,681 to        ``top-route-2``
@@ -267,11 +267,13 @@ scan chains                               8 of the top, 1,681 to        ``top-ro
 The partition's whole run (``signoff-7``) says ``SIGNOFF PASS``. The top's whole run on ``top-route-6``
 (``top-signoff-7``) says ``SIGNOFF PASS`` with 29 checks, setup +38.1 ps at SS and hold +1.9 ps at FF on
 ``out_ready[6]``, but a second draw of DRC windows found one V5 spacing marker at a partition pin. The top
-laid out on the corrected abstract (``top-route-7``) has none in its whole GDS, and its whole sign-off run is
-open. The clock report (*Clock report*) gives each partition's and each macro's insertion delay, the skew and
+laid out on the corrected abstract (``top-route-7``) has none in its whole GDS. Its whole sign-off run
+(``top-signoff-8``) passed 28 checks, setup +23.7 ps at SS and hold +3.7 ps at FF among them, and failed
+``levels`` only, since the partition's GDS had been written again after its own run, which ``levels`` passed
+once that run was repeated. The clock report (*Clock report*) gives each partition's and each macro's insertion delay, the skew and
 the boundary slack of every partition instance from flat extracted timing.
 
-The ``out_ready`` inputs have the narrowest hold margin of the block (+1.9 ps at FF in ``top-signoff-7``,
+The ``out_ready`` inputs have the narrowest hold margin of the block (+3.7 ps at FF in ``top-signoff-8``,
 about 20 ps more in flat timing, a gap taken apart in the run record ``correlation-1``), because each goes
 from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of 0 ps
 in the port table.

@@ -47,3 +47,5 @@ top-route-6,rsq_top,"layout routed from M2 on route-4's views (router clean)",0.
 top-signoff-7,rsq_top,"full sign-off of top-route-6 (SIGNOFF PASS, 29 checks); DRC seed 2 failed on one V5 spacing marker at u_egress_6/in_data[158]",0.0381,0.000,0.0019,96,1,9785,top-signoff-7.rst
 top-route-7,rsq_top,"layout on the abstract with the partition's V5 cuts (router clean, no V5 spacing marker in the whole GDS)",0.0106,0.000,0.0082,139,0,,top-signoff-7.rst
 flat-6,rsq_top,flat timing of route-4 and top-route-7 (met),0.0115,0.000,0.0082,,0,,top-signoff-7.rst
+top-signoff-8,rsq_top,"full sign-off of top-route-7 (28 checks pass; levels failed on the partition's rewritten GDS, then passed alone with power after signoff-8); DRC seed 2 passes",0.0237,0.000,0.0037,139,0,9854,top-signoff-7.rst
+signoff-8,rsq_egress,full sign-off of route-4 repeated on its rewritten GDS (SIGNOFF PASS),0.0355,0.000,0.0104,,0,4073.6,top-signoff-7.rst

@@ -86,11 +86,38 @@ side-patches``, ``make test-scan`` and ``make equiv-top`` passed on this build. 
 (``top-route-4``) to 96 on ``top-route-6`` and 139 here, with every change of the partition's views, which is
 within the spread that ``top-global-route-3`` found between placements.
 
-The top's whole sign-off run on ``top-route-7`` (``top-signoff-8``) was started at 02:39.
+The top on ``top-route-7`` (``top-signoff-8``)
+----------------------------------------------
+
+``signoff run signoff/rsq_top.toml --record -j 13``, 02:39 to 04:30:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1341 s
+   PASS  slack        48 of 48 items passed, 1960 s
+   PASS  sdc          20 of 20 items passed, 5714 s
+   PASS  ir           2 of 2 items passed, 6477 s
+   PASS  routing      6 of 6 items passed, 6672 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rsq_egress: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL rsq_top (not signed off): 28 passed; failed: levels
+
+Setup is +23.7 ps at SS (``out_ready[4]``), hold +3.7 ps at FF (``out_ready[1]``), and the static drop
+1.70%. The layout rebuild for the new abstract had run the partition's stages again on the synthesized
+netlist of the changed ``rsq_top`` RTL (identical), which gave the same database (same checksum of
+``final.odb``) but wrote its GDS again, and ``levels`` compares the GDS file with the one that the partition's
+own run judged. Without that run the power check counted no partition power (53.0 mW). The partition's whole
+run was repeated on the rewritten GDS (``signoff-8``, ``SIGNOFF PASS``, figures as ``signoff-7``), and the top's
+``levels`` and ``power`` were then run alone (``--only levels,power --record``): both pass, with the block's
+power at 454.4 mW. A draw of DRC windows at seed 2, the draw that had found the V5 marker on ``top-route-6``,
+passes on this layout. No single run of the top on ``top-route-7`` has yet said ``SIGNOFF PASS``.
+
+``make clock-report`` on this run wrote the clock report (insertion 457.7 ps, skew 36.4 ps within and 48.4 ps
+across levels at SS, boundary hold +25.5 ps at FF). Eight of the ten sign-off against flat gaps exceed 10 ps.
+Six keep their causes from ``flat-5`` and ``top-signoff-6`` and two are stated as not taken apart.
 
 Not checked
 -----------
 
-The V5 spacing check by hand is the kit deck's rule alone, run with KLayout on the merged GDS. ``make
-clock-report`` was not run on this build before the top's run ended, so ``doc/clock_report.rst`` still gives
-the figures of ``flat-5``.
+The V5 spacing check by hand is the kit deck's rule alone, run with KLayout on the merged GDS. The paths behind the clock report's
+gaps were not taken apart again on this build.
