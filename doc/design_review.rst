@@ -32,8 +32,8 @@ Findings on the plan
        pop and the output register's load enable, with a 470 ps budget of its
        own.
      - ``+test=ready`` (ready patterns 1010, 1100 and random against the
-       model), ``+test=workload``; ``flat-5`` (``out_ready`` setup +20.7 ps
-       at SS), ``top-signoff-6`` (hold +3.8 ps at FF), ``correlation-1``
+       model), ``+test=workload``; ``flat-7`` (``out_ready`` setup +11.5 ps
+       at SS), ``top-signoff-9`` (hold +3.7 ps at FF), ``correlation-1``
    * - R2
      - With a four-beat output queue, room for the next cell came back six
        cycles after an extraction (two cells in six cycles, 179 Gb/s).
@@ -110,10 +110,9 @@ Findings on the plan
        port.
      - the budget table of the specification, in which every port class adds
        up to 952 ps. ``top-global-route-1`` missed by 5 ps on
-       ``out_valid[3]`` with ideal clocks. Flat timing of both routed levels
-       with extracted parasitics (``make flat-timing``, run ``flat-5`` on
-       ``top-route-5``) meets setup at SS on every path, the output links
-       among them, with +20.7 ps at worst.
+       ``out_valid[3]`` with ideal clocks. ``flat-7`` (both routed levels,
+       extracted) meets setup at SS on every path, by +11.5 ps at worst and
+       +205.9 ps on the output links.
    * - R9
      - With an equalization delay of 1,000 and ``out_ready`` low for 40,000
        cycles, the root's age passed 2^15, it read as not yet due and waited
@@ -129,8 +128,8 @@ Findings on the plan
      - minor
      - The spine-side partition inputs are captured at the pin, so their
        budget is 600 ps and the top keeps 600 ps.
-     - ``flat-5``: the spine inputs of every partition instance meet setup
-       at SS, by +175.5 ps at worst (``u_egress_4``)
+     - ``flat-7``: the spine inputs of every partition instance meet setup
+       at SS, by +134.9 ps at worst (``u_egress_7``)
 
 The review also checked and found sound the even and odd bank schedule at every
 arrival phase, the heap's forwarding between an insertion and the extraction
@@ -191,7 +190,7 @@ plan, and the outcome column gives where each stands in the repository.
        of its own sign-off run, including its 16 mW of SRAM, so the top's
        configuration sets no power of its own for ``rsq_egress``. The rule is
        stated under Power in the specification.
-     - ``top-signoff-6`` (static drop 1.65% on VDD, 1.27% on VSS, with the
+     - ``top-signoff-9`` (static drop 1.70% on VDD, 1.29% on VSS, with the
        partitions loaded)
    * - S5
      - A good partial cell cut short by a first beat with a reserved type gave

@@ -50,3 +50,6 @@ flat-6,rsq_top,flat timing of route-4 and top-route-7 (met),0.0115,0.000,0.0082,
 top-signoff-8,rsq_top,"full sign-off of top-route-7 (28 checks pass; levels failed on the partition's rewritten GDS, then passed alone with power after signoff-8); DRC seed 2 passes",0.0237,0.000,0.0037,139,0,9854,top-signoff-7.rst
 signoff-8,rsq_egress,full sign-off of route-4 repeated on its rewritten GDS (SIGNOFF PASS),0.0355,0.000,0.0104,,0,4073.6,top-signoff-7.rst
 correlation-2,rsq_top,"spine_inputs and credit setup gaps at SS taken apart on flat-6 and top-signoff-8: extraction, clock trunk and choice of path",,,,,,,correlation-2.rst
+signoff-9,rsq_egress,"release run: route-4 rebuilt byte for byte from a clean checkout of 7f0cb36 (SIGNOFF PASS under the release bars)",0.0355,0.000,0.0104,,0,4073.6,release-1.rst
+top-signoff-9,rsq_top,"release run: top-route-7 rebuilt byte for byte (SIGNOFF PASS under the release bars, 30 checks); DRC seeds 3 and 4 pass",0.0237,0.000,0.0037,139,0,9854,release-1.rst
+flat-7,rsq_top,flat timing and clock report of the release build (met; figures equal to flat-6),0.0115,0.000,0.0082,,0,,release-1.rst
