@@ -198,7 +198,8 @@ number of idle cycles, and nothing else is sent on the link between them. A
 data cell leaves every output named in its mask with both beats exactly as they
 arrived, header included. On an output, ``out_valid`` stays high with the same
 beat until it is taken, except when reset asserts. The link partner must
-accept idle cycles between the two beats of an output cell. A plane's
+accept idle cycles between the two beats of an output cell. On an input link,
+a beat that has not been accepted may be changed or withdrawn. A plane's
 ``in_ready`` is low while its input queue of two cells is full, counting a beat
 accepted in the cycle before, and during reset. The exact rule is given under
 Input stage in *Chimayo-RSQ specification*.
@@ -292,10 +293,13 @@ together. With the cell's second beat accepted in cycle w:
   later uses the new ones.
 * The eligibility tests in the partitions use the new equalization delay from
   cycle w+3 on.
+* A held cell whose release cycle under the old value is before w may still
+  leave as under the old value, even ahead of cells with smaller keys accepted
+  later.
 
-A configuration cell cut short by a framing error writes nothing.
-Configuration cells are never forwarded, use no credit and do not pulse
-``in_error``.
+A configuration cell cut short by a framing error writes nothing and pulses
+``in_error`` as a dropped cell. Complete configuration cells are never
+forwarded, use no credit and do not pulse ``in_error``.
 
 Time base
 =========
@@ -305,8 +309,9 @@ is every 2^16 cycles. The block counts the time itself between pulses, so a
 missing pulse changes nothing. A pulse in any other cycle steps the count,
 because the block takes that cycle as time 0. Held cells keep their keys, so
 every release moves by the size of the step. Order and release time are
-guaranteed across a step only while every held cell stays within the limits
-below with the new time.
+guaranteed across a step for every held cell that stays within L1 to L4 with
+the new time, except that a cell whose release cycle under the old time is
+before the pulse may still leave at its old time.
 
 After reset the time is unknown until the first ``time_sync`` and ``in_ready``
 is held low until then (see `Reset of the block alone`_). The partitions see
@@ -376,8 +381,7 @@ accepted on the same plane (0 after reset).
    * - L5
      - changes
      - for every cell held across a write of the equalization delay, L2 and L3
-       hold with both the old and the new value, and ``time_sync`` comes only
-       at time 0
+       hold with both the old and the new value
      -
      -
 
@@ -454,7 +458,8 @@ plane falls once its queue is full, and cells of that plane for other outputs
 wait too. A release time more than 2^15 cycles ahead reads as past, and the
 cell is released as soon as it reaches the root. A cell held more than 2^15
 cycles past its release time reads as not yet due, stays until the difference
-wraps round (up to 2^16 cycles in all), and later cells pass it.
+wraps round (2^16 cycles after its release time, and again after each further
+wrap while such cells are ahead of it), and later cells pass it.
 
 The testbench's link agents check L1 to L5 on the traffic they drive, and its
 order check, which is independent of the reference model, applies to traffic
@@ -555,7 +560,8 @@ Where requests meet
        configuration cell's second beat uses the old skew
    * - equalization delay
      - a write and eligibility tests
-     - tests from cycle w+3 on use the new value, and held cells move with it
+     - tests from cycle w+3 on use the new value, and held cells move with it,
+       except as given under `Configuration`_
    * - time base
      - ``time_sync`` during traffic
      - a pulse at time 0 changes nothing, and any other pulse steps the time

@@ -93,7 +93,8 @@ count is at most two, or three when ``in_ready`` was low in the cycle that the
 edge ends, because a beat accepted in that cycle is written one cycle later.
 The queue therefore never holds more than two cells, counting a first beat
 that is still in the port register. A partial data cell that is cut short
-leaves the count at the edge at which it is cut. A cell whose last pending bit
+leaves the count at the edge that ends the cycle in which the header check
+judges the first beat that cuts it. A cell whose last pending bit
 is granted in cycle g leaves the queue at the edge that ends g but stops
 counting only at the edge that ends g+1, which keeps the grant off the path to
 ``in_ready``. This admits less than rule 5 below allows, and so stays inside
@@ -257,9 +258,11 @@ time base lag. Cycle a is the cycle in which the first beat of a cell is
 accepted, and b the cycle in which its second beat is accepted (a+1 without a
 pause). The release cycle z of a cell is the cycle in which the fabric time
 equals its key plus the equalization delay. An uncontended cell is one whose
-plane queue is empty, whose output has no other cell and no other requesting
-plane, and whose output holds ``out_ready`` high. Cycles below are those in
-which ``out_valid`` and ``out_first`` show the first beat.
+plane and output have been idle for the three cycles before its first beat is
+accepted, that meets no other cell on either until it is shown, and whose
+output holds ``out_ready`` high throughout. The RTL column is exact for every
+uncontended cell. Cycles below are those in which ``out_valid`` and
+``out_first`` show the first beat.
 
 .. list-table::
    :header-rows: 1
