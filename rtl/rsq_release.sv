@@ -94,8 +94,13 @@ module rsq_release
       checks_on <= 1'b1;
 
   eligible_root_kept: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1) phase && eligible |-> root_valid);
-  // judged with the delay of the cycle before, which the eligibility register used
+  // The extraction acts on the eligibility register, which judged the root of the cycle before with that
+  // cycle's time and delay. The root extracted is that root, or a key inserted in that cycle that precedes it.
+  // Neither part assumes that keys stay in the window, so both hold beyond the limits and across a time step.
   extract_eligible: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
-    extract |-> KEY_BITS'(time_now - root_key - $past(eq_delay)) < KEY_BITS'(1 << (KEY_BITS - 1)));
+    extract |-> $past(root_valid) && $past(KEY_BITS'(time_now - root_key - eq_delay)) < KEY_BITS'(1 << (KEY_BITS - 1)));
+  extract_judged_root: assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
+    extract |-> (root_pointer == $past(root_pointer) && root_key == $past(root_key))
+                || KEY_BITS'(root_key - $past(root_key)) >= KEY_BITS'(1 << (KEY_BITS - 1)));
 
 endmodule
