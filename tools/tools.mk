@@ -18,3 +18,6 @@ export TOP_LAYOUT_HOOK := tools/layout_hook_top.tcl
 
 # one four-state simulation, top module first, then files and plusargs
 simulate = $(SIM) --top $(1) --build-threads $(THREADS)
+
+# options of a four-state run in which every instance of module $(2) starts from random values of seed $(1)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
