@@ -39,7 +39,8 @@ against its neighbours from them.
 ``rst_n`` may be asserted at any time, asynchronously. Its release is
 synchronized inside, so it needs no synchronizer in the chip. From the moment
 ``rst_n`` falls the block accepts and offers nothing, and every held cell is
-lost. After reset the chip must send a configuration cell on plane 0 to set
+lost. A pulse of any width has this effect, even one during which ``clk`` has
+no rising edge, as when the clock is stopped in reset. After reset the chip must send a configuration cell on plane 0 to set
 the eight plane skews and the equalization delay, which reset to zero.
 ``time_sync`` must be a one-cycle pulse, synchronous to ``clk``, in every cycle
 in which the fabric time is 0. ``in_ready`` stays low after reset until the

@@ -503,9 +503,11 @@ the same cycle leave the counter unchanged.
 Reset of the block alone
 ========================
 
-The top and the partitions share ``rst_n``. Let cycle r be the cycle at whose
-end ``rst_n`` is first sampled high after a reset, and s the first cycle from
-r+2 on in which ``time_sync`` is high.
+The top and the partitions share ``rst_n``. A pulse of any width has the
+effects below, even one during which ``clk`` has no rising edge, as when the
+clock is stopped in reset. Let cycle r be the cycle at whose end ``rst_n`` is
+first sampled high after a reset, and s the first cycle from r+2 on in which
+``time_sync`` is high.
 
 * From the moment ``rst_n`` falls, ``in_ready`` and ``out_valid`` are low at
   every edge, so no beat is accepted or taken.

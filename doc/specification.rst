@@ -343,19 +343,27 @@ Reset
 
 There is one clock domain. ``rst_n`` enters ``rsq_reset_sync``, which asserts
 its output ``sync_rst_n`` asynchronously and releases it at the second edge
-after ``rst_n`` rises. The top's registers use ``sync_rst_n`` directly. Each
-partition's ``rst_n`` pin is driven by a register of its own at the top, and the
-partition captures it once more at the pin, so a partition leaves reset two
-cycles after the top. Every register other than the synchronizer's two has a
-synchronous reset or none, because the kit's scan flip-flops have no
-asynchronous reset. The synchronizer is kept off the scan chains.
+after ``rst_n`` rises. The top's registers use ``sync_rst_n`` directly, except
+the allocator's. Each partition's ``rst_n`` pin is driven by a register of its
+own at the top, and the partition captures it once more at the pin, so a
+partition leaves reset two cycles after the top. ``egress_live_q`` copies those
+two stages. Until it rises, the partitions' outputs may still hold state from
+before the reset, so the allocator is held in reset by ``partitions_live``, the
+AND of ``sync_rst_n`` and ``egress_live_q``. Every register other than the
+synchronizer's two has a synchronous reset or none, because the kit's scan
+flip-flops have no asynchronous reset. The synchronizer is kept off the scan
+chains.
 
-``in_ready`` and ``out_valid`` at the top's ports are the AND of their register
-with ``sync_rst_n``, so neither a transfer in nor a transfer out can happen at
-any edge from the moment ``rst_n`` falls. After the release, ``in_ready`` stays
-low until every partition is out of reset and the first ``time_sync`` has been
-seen. The top knows the fixed delay to the partitions and needs no handshake
-from them.
+``in_ready`` at the top's ports is the AND of its register with ``sync_rst_n``,
+and ``out_valid`` the AND of the partition's register with ``partitions_live``,
+so neither a transfer in nor a transfer out can happen at any edge from the
+moment ``rst_n`` falls. After the release, ``in_ready`` and ``out_valid`` stay
+low until every partition is out of reset, and ``in_ready`` until the first
+``time_sync`` has been seen as well. The top knows the fixed delay to the
+partitions and needs no handshake from them. A pulse on ``rst_n`` of any width,
+even one that no rising edge of ``clk`` sees, resets the whole block in this
+way, because the synchronizer clears asynchronously and every later stage
+follows it.
 
 A reset of the block alone, with the planes, the output link partners and the
 fabric time base running, has these effects:
@@ -927,6 +935,10 @@ The runs that cover each review finding are listed in *Design review*.
      - ``make test-heap``
    * - partition and top unit testbenches
      - ``make test-egress``, ``make test-top``
+   * - reset unit testbench, a start with ``clk`` stopped and pulses between two edges
+     - ``make test-reset``
+   * - release assertions on traffic beyond the limits and across a time step
+     - ``make test-release``
    * - heap model
      - ``make model-heap``
    * - credit and multicast models

@@ -368,12 +368,15 @@ class Block:
         events = sorted(self.stimulus.events, key=lambda event: event.cycle)
         event_index = 0
         running = False
+        pulse = False
         last_low = 0
         for cycle in range(self.stimulus.cycles):
             while event_index < len(events) and events[event_index].cycle <= cycle:
                 event = events[event_index]
                 if event.kind == "rst_n":
                     self.rst_n = event.param
+                elif event.kind == "rst_n_pulse":
+                    pulse = True
                 elif event.kind == "ready":
                     targets = range(OUTPUTS) if event.output >= OUTPUTS else [event.output]
                     for output in targets:
@@ -384,6 +387,13 @@ class Block:
             self.rst_n_history = self.rst_n_history[1:] + [self.rst_n]
             if not self.rst_n:
                 last_low = cycle
+
+            # a pulse between two edges clears the synchronizer and the next edge samples rst_n high,
+            # so the block stops in this cycle and leaves reset a cycle sooner than after a reset over an edge
+            if pulse:
+                self.rst_n_history = [0, 0, 1]
+                last_low = cycle - 1
+                pulse = False
             if not all(self.rst_n_history):
                 if running:
                     self.flush()

@@ -41,6 +41,13 @@ module rsq_top
     egress_live_q <= egress_release_q;
   end
 
+  // The partitions leave reset two edges after the synchronizer. Until then their outputs hold state
+  // from before the reset: the allocator stays in reset and out_valid stays low until egress_live_q rises.
+  // The net is kept whole, because the layout drives each out_valid gate from it by a repeater chain.
+  (* keep *) logic partitions_live;
+
+  assign partitions_live = sync_rst_n & egress_live_q;
+
   // time base
   logic [KEY_BITS-1:0] time_now;
   logic                time_set;
@@ -117,7 +124,7 @@ module rsq_top
 
   rsq_allocator u_allocator (
     .clk          (clk),
-    .rst_n        (sync_rst_n),
+    .rst_n        (partitions_live),
     .request      (request),
     .request_mask (request_mask),
     .plane_grant  (plane_grant),
@@ -144,7 +151,7 @@ module rsq_top
   // partitions
   logic [OUTPUTS-1:0] egress_out_valid;
 
-  assign out_valid = egress_out_valid & {OUTPUTS{sync_rst_n}};
+  assign out_valid = egress_out_valid & {OUTPUTS{partitions_live}};
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
   rsq_egress u_egress_0 (

@@ -34,6 +34,7 @@ EVENT_LIMITS = 7
 EVENT_ACCEPTED = 8
 EVENT_PROBE = 9
 EVENT_PROBE_COUNT = 10
+EVENT_RST_N_PULSE = 11
 
 # limits that a run breaks on purpose, as bits of the EVENT_LIMITS parameter
 LIMIT_L1 = 1 << 1
@@ -98,6 +99,14 @@ class Builder:
     def reset(self, cycle, length):
         self.event(cycle, "rst_n", param=0)
         self.event(cycle + length, "rst_n", param=1)
+        self.cleared()
+
+    def pulse(self, cycle):
+        """rst_n low from the falling edge of clk in `cycle` until before the next rising edge."""
+        self.event(cycle, "rst_n_pulse")
+        self.cleared()
+
+    def cleared(self):
         self.skew = [0] * PLANES
         self.eq_delay = 0
         self.previous_mask = [0] * PLANES
@@ -361,7 +370,8 @@ def write_run(builder, prediction):
     name = stimulus.name
     kinds = {"rst_n": EVENT_RST_N, "ready": EVENT_READY, "window_start": EVENT_WINDOW_START,
              "window_end": EVENT_WINDOW_END, "end": EVENT_END, "limits": EVENT_LIMITS,
-             "accepted": EVENT_ACCEPTED, "probe": EVENT_PROBE, "probe_count": EVENT_PROBE_COUNT}
+             "accepted": EVENT_ACCEPTED, "probe": EVENT_PROBE, "probe_count": EVENT_PROBE_COUNT,
+             "rst_n_pulse": EVENT_RST_N_PULSE}
 
     events = [Event(0, "initial_time", param=stimulus.initial_time)] + sorted(
         stimulus.events, key=lambda e: e.cycle)
@@ -542,7 +552,8 @@ def one_hot():
 
 
 def reset():
-    """Resets of the block alone at fabric times 50,000 and 600, mid-cell and mid-traffic."""
+    """Resets of the block alone at fabric times 50,000 and 600, mid-cell and mid-traffic, and a
+    pulse between two edges while every output releases at the full rate."""
     build = Builder("reset", first_sync=300)
     skews = [11 * plane for plane in range(PLANES)]
 
@@ -599,7 +610,50 @@ def reset():
             output = (plane + round_index) % OUTPUTS
             build.cell(plane, sync_c + 20 + 2 * round_index, 1 << output,
                        lead=2 * fill + 200 + 2 * round_index)
-    return build.finish(sync_c + 20 + 4 * fill + 600)
+    cycle = reset_pulse(build, sync_c + 20 + 4 * fill + 600, skews)
+    return build.finish(cycle)
+
+
+def reset_pulse(build, start, skews):
+    """A pulse on rst_n with no rising edge inside, while every output releases a cell every two
+    cycles and its credits return, then every output filled to exactly its credits.
+
+    Of the cells sent after the fill, none may be granted before the first fill cell is due, so
+    each plane stops with its queue full; a credit counter that restarts anywhere but at
+    HEAP_ENTRIES shows in the planes' beat counts, and one that wrapped to zero never grants.
+    """
+    rounds = 100
+    for round_index in range(rounds):
+        for plane in range(PLANES):
+            build.cell(plane, start + 2 * round_index, 1 << ((plane + round_index) % OUTPUTS), lead=120)
+    pulse = start + 2 * rounds + 40
+    build.pulse(pulse)
+
+    sync = build.cycle_of_time(0, pulse + 20)
+    build.setup(sync + 12, skews, 40)
+    fill_start = sync + 40
+    fill_end = fill_start + 2 * HEAP_ENTRIES
+    due = fill_end + 300
+    build.ready(fill_start, 8, READY_LOW)
+    build.expect_broken(fill_start, LIMIT_L1)
+    for round_index in range(HEAP_ENTRIES):
+        for plane in range(PLANES):
+            output = (plane + round_index) % OUTPUTS
+            build.cell(plane, fill_start + 2 * round_index, 1 << output,
+                       key=(build.time_at(due + 2 * round_index) - build.eq_delay) & MASK16)
+    for index in range(4):
+        for plane in range(PLANES):
+            output = (plane + 3 * index) % OUTPUTS
+            build.cell(plane, fill_end + 2 * index, 1 << output,
+                       key=(build.time_at(due + 2 * HEAP_ENTRIES + 2 * index) - build.eq_delay) & MASK16)
+    for plane in range(PLANES):
+        build.fall(plane, fill_start, due - 10, quiet=100)
+    build.ready(due + 100, 8, READY_HIGH)
+
+    # traffic once every output has drained
+    cycle = due + 2 * HEAP_ENTRIES + 300
+    spread_traffic(build, cycle, cycle + 400, 0.15, one_hot() * 3 + [0x18, ALL_OUTPUTS])
+    return cycle + 800
 
 
 def errors():

@@ -23,6 +23,7 @@ module rsq_tb;
   localparam int EVENT_ACCEPTED = 8;
   localparam int EVENT_PROBE = 9;
   localparam int EVENT_PROBE_COUNT = 10;
+  localparam int EVENT_RST_N_PULSE = 11;
 
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
@@ -116,6 +117,7 @@ module rsq_tb;
 
   // reset and time
   logic [2:0] rst_n_history;
+  int pulse_cycle;
   int reset_epoch;
   int reset_start;
   int release_cycle;
@@ -414,6 +416,10 @@ module rsq_tb;
       record = event_memory[event_next];
       case (int'(record[63:56]))
         EVENT_RST_N: rst_n = record[0];
+        EVENT_RST_N_PULSE: begin
+          rst_n = 1'b0;
+          pulse_cycle = at;
+        end
         EVENT_LIMITS: limits_declared |= int'(record[31:0]);
         EVENT_READY: begin
           for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
@@ -761,7 +767,8 @@ module rsq_tb;
     logic block_running;
     logic [15:0] now;
 
-    rst_n_history = {rst_n_history[1:0], rst_n};
+    // the next edge samples rst_n high after a pulse, so the block is back a cycle sooner
+    rst_n_history = at == pulse_cycle ? 3'b001 : {rst_n_history[1:0], rst_n};
     running = &rst_n_history;
     now = fabric_time(at);
 
@@ -776,9 +783,9 @@ module rsq_tb;
       sync_cycle = -1;
       for (int plane = 0; plane < PLANES; plane++)
         ready_seen[plane] = 1'b0;
-    end else if (release_cycle < 0) begin
-      release_cycle = at;
     end
+    if ((rst_n || at == pulse_cycle) && release_cycle < 0)
+      release_cycle = at;
     if (rst_n && release_cycle >= 0 && sync_cycle < 0 && at >= release_cycle + 2 && now == 16'h0)
       sync_cycle = at;
     block_running = running;
@@ -1003,6 +1010,7 @@ module rsq_tb;
     reset_epoch = 0;
     release_cycle = -1;
     sync_cycle = -1;
+    pulse_cycle = -1;
     rst_n_history = '0;
     suspended = 1'b0;
     highest_id = 0;
@@ -1051,6 +1059,12 @@ module rsq_tb;
       check_cycle(cycle);
       if (cycle == end_cycle)
         finish_run();
+
+      // a pulse ends between the check and the rising edge
+      if (cycle == pulse_cycle) begin
+        #(period_ns / 8.0);
+        rst_n = 1'b1;
+      end
       cycle++;
       @(negedge clk);
     end

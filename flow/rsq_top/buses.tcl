@@ -123,7 +123,7 @@ foreach inst [$db_block getInsts] {
 puts "registers moved back into the west column: $moved"
 
 # output valid gates at their ports
-# Each out_valid port is the partition's valid gated with the top's synchronized reset. The placer drew the gate
+# Each out_valid port is the partition's valid gated with partitions_live, the top's reset. The placer drew the gate
 # towards the reset register in the column, so it goes back beside its port with the port's buffer.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -225,7 +225,7 @@ set chain_starts [dict create]
 set orphans {}
 dict for {index iterm} $reset_pins {
 
-  # back through the reset tree to the synchronizer, counting the inversions on the way
+  # back through the reset tree to the gate that drives partitions_live, counting the inversions on the way
   set net [$iterm getNet]
   set inverted 0
   while {[regexp {^(BUF|INV|CKINV)} [set master [[[set driver [[driver_of $net] getInst]] getMaster] getName]]]} {
@@ -253,7 +253,7 @@ dict for {index iterm} $reset_pins {
     lappend repeaters $repeater
   }
 
-  # the chain starts beside the synchronizer, with an inverter where the tree inverted the reset
+  # the chain starts beside that gate, with an inverter where the tree inverted the reset
   set root_place [list [microns $root_x] [microns $root_y]]
   if {$inverted} {
     set first [odb::dbInst_create $db_block [[ord::get_db] findMaster $reset_inverter] reset${index}_inverter]
@@ -278,8 +278,8 @@ dict for {index iterm} $reset_pins {
   dict lappend chain_starts [$net getName] [get_full_name [lindex $repeaters end]]
 }
 
-# The chains leave the synchronizer through a buffer of their own and the rest of the reset tree through another,
-# and the synchronizer's net is held. Repair had otherwise put the chains behind three load buffers of the tree
+# The chains leave the partitions_live gate through a buffer of their own and the rest of the reset tree through
+# another, and the gate's net is held. Repair had otherwise put the chains behind three load buffers of the tree
 # (140 ps), and out_valid missed its budget.
 dict for {root_name starts} $chain_starts {
   set root_net [$db_block findNet $root_name]
