@@ -847,7 +847,11 @@ RTL freeze
 The RTL was frozen at commit ``3414d7a``. Later RTL changes need a reason from a
 report, a review or a failing test. Since the freeze, three assertions have
 been added for the mutant survivors of *Design review* (run record
-``mutants-1``). They change no logic, and synthesis gives the same netlists.
+``mutants-1``), and the extraction assertion of the release stage has been
+restated to hold beyond the limits. None of these changes logic. One change of
+logic followed a failing test: the top's allocator and ``out_valid`` gates wait
+for the partitions' reset (`Reset`_, run record ``top-route-8``), which changes
+the top's netlist and not the partition's.
 
 The partition's outline follows from the routed partition of ``route-1``, whose
 cells, taps and macros took 7,014 um2, 66.0% of its core of 103.032 by 103.140

@@ -17,15 +17,15 @@ rsq_top,bench_latency_old_key_min,11
 rsq_top,bench_latency_release_max,8
 rsq_top,bench_latency_release_min,7
 rsq_top,bench_output_gbps,268.9
-rsq_top,cell_area_um2,9854.39
+rsq_top,cell_area_um2,9832.2
 rsq_top,core_area_um2,154556
 rsq_top,die_area_um2,154556
 rsq_top,excepted_endpoints,80
 rsq_top,exceptions,3
-rsq_top,hold_slack_ns,0.003661
+rsq_top,hold_slack_ns,0.006552
 rsq_top,period_ns,0.952
-rsq_top,power_mw,454.403
-rsq_top,setup_slack_ns,0.02367
-rsq_top,synth_cells,34647
+rsq_top,power_mw,454.679
+rsq_top,setup_slack_ns,0.028401
+rsq_top,synth_cells,34675
 rsq_top,timed_endpoints,63034
-rsq_top,wire_length_um,1.53149e+06
+rsq_top,wire_length_um,1.53212e+06
