@@ -32,8 +32,8 @@ Findings on the plan
        pop and the output register's load enable, with a 470 ps budget of its
        own.
      - ``+test=ready`` (ready patterns 1010, 1100 and random against the
-       model), ``+test=workload``; ``flat-7`` (``out_ready`` setup +11.5 ps
-       at SS), ``top-signoff-9`` (hold +3.7 ps at FF), ``correlation-1``
+       model), ``+test=workload``; ``flat-8`` (``out_ready`` setup +26.7 ps
+       at SS), ``top-signoff-11`` (hold +6.6 ps at FF), ``correlation-1``
    * - R2
      - With a four-beat output queue, room for the next cell came back six
        cycles after an extraction (two cells in six cycles, 179 Gb/s).
@@ -101,7 +101,7 @@ Findings on the plan
        inside the west column, where about 2,800 crossbar nets cross its
        middle. Padding the crossbar's gates stayed within the spread of
        placer seeds (``top-global-route-3``, not adopted). On
-       ``top-route-7`` the overflow is 139, router clean.
+       ``top-route-8`` the overflow is 89, router clean.
    * - R8
      - A 500 ps output budget on the partition's output link left the top
        70 ps from partition pin to port, not the 462 ps stated.
@@ -110,9 +110,9 @@ Findings on the plan
        port.
      - the budget table of the specification, in which every port class adds
        up to 952 ps. ``top-global-route-1`` missed by 5 ps on
-       ``out_valid[3]`` with ideal clocks. ``flat-7`` (both routed levels,
-       extracted) meets setup at SS on every path, by +11.5 ps at worst and
-       +205.9 ps on the output links.
+       ``out_valid[3]`` with ideal clocks. ``flat-8`` (both routed levels,
+       extracted) meets setup at SS on every path, by +23.6 ps at worst and
+       +211.1 ps on the output links.
    * - R9
      - With an equalization delay of 1,000 and ``out_ready`` low for 40,000
        cycles, the root's age passed 2^15, it read as not yet due and waited
@@ -128,8 +128,8 @@ Findings on the plan
      - minor
      - The spine-side partition inputs are captured at the pin, so their
        budget is 600 ps and the top keeps 600 ps.
-     - ``flat-7``: the spine inputs of every partition instance meet setup
-       at SS, by +134.9 ps at worst (``u_egress_7``)
+     - ``flat-8``: the spine inputs of every partition instance meet setup
+       at SS, by +180.4 ps at worst (``u_egress_7``)
 
 The review also checked and found sound the even and odd bank schedule at every
 arrival phase, the heap's forwarding between an insertion and the extraction
@@ -190,7 +190,7 @@ plan, and the outcome column gives where each stands in the repository.
        of its own sign-off run, including its 16 mW of SRAM, so the top's
        configuration sets no power of its own for ``rsq_egress``. The rule is
        stated under Power in the specification.
-     - ``top-signoff-9`` (static drop 1.70% on VDD, 1.29% on VSS, with the
+     - ``top-signoff-11`` (static drop 1.74% on VDD, 1.38% on VSS, with the
        partitions loaded)
    * - S5
      - A good partial cell cut short by a first beat with a reserved type gave

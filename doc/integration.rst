@@ -123,12 +123,12 @@ to the chip's own budget.
 
 The sign-off power check of the partition gives 50.1 mW under the workload
 run, 40.0 mW of it in the eight macros, read from the macro's typical view
-at the run's activity (``signoff-9``). That is 5 mW a macro, above the 2 mW
+at the run's activity (``signoff-11``). That is 5 mW a macro, above the 2 mW
 that *Chimayo-RSQ specification* takes for each under Power, and the static drop below is
-analysed with it. The power check of the top gives 454.4 mW for the block,
-with each partition counted at its own run's figure (``top-signoff-9``). The
-static drop is 0.89% inside the partition (``signoff-9``) and at most 1.70%
-from the block's pins to the partitions' (``top-signoff-9``), at most 2.59% in
+analysed with it. The power check of the top gives 454.7 mW for the block,
+with each partition counted at its own run's figure (``top-signoff-11``). The
+static drop is 0.89% inside the partition (``signoff-11``) and at most 1.74%
+from the block's pins to the partitions' (``top-signoff-11``), at most 2.63% in
 all against the 3% per rail. The top's grid adds one M8 strap of the far net along the
 north and south edges, where the rows of output buffers lay furthest from an
 M8 strap of one net (``top-route-4``).
@@ -139,8 +139,8 @@ Hand-off views
 ``make handoff`` gathers the views of both levels in ``build/handoff/rsq_egress`` and
 ``build/handoff/rsq_top`` from a laid-out build, and writes ``build/handoff/manifest.txt`` with each file's
 size and checksum. Every file is built from the committed sources, and none is committed. The views of
-release 1.0 were built by the release run (run record ``release-1``), from the layouts of ``route-4`` and
-``top-route-7``, which that run rebuilt byte for byte. The record quotes five lines of its manifest.
+release 1.1 were built by the release run (run record ``release-2``), from the layouts of ``route-4`` and
+``top-route-8``, which that run rebuilt byte for byte. The record quotes five lines of its manifest.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ release 1.0 were built by the release run (run record ``release-1``), from the l
      - SS, TT, FF
      - ``abstract-egress``
      - one session a corner, without input drivers. The top's sign-off
-       times every partition instance with them (``top-signoff-9``), and
+       times every partition instance with them (``top-signoff-11``), and
        the fast view agrees with flat timing within 0.5 ps on ``out_ready``
        (``correlation-1``)
    * - ``rsq_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -235,7 +235,7 @@ What is not checked
   no current limits.
 * ASAP7 has no antenna rules, so no antenna check applies.
 * The sign-off DRC judges a drawn share of each level's windows in one run (319 of the top's 1,595). On the
-  released top, four draws (the release run, seeds 2, 3 and 4) found no marker (``release-1``). Both
+  released top, three draws (the release run, seeds 3 and 4) found no marker (``release-2``). Both
   levels route from M2, so M1 holds only the cells' pins, and the project's own check (``make side-patches``)
   finds no M1 patch beside a VIA12, the shape behind the ``V0.M1.AUX.3`` markers of earlier layouts, over the
   whole of each routed stage.
@@ -255,28 +255,28 @@ figure                                    value                         run
 ========================================  ============================  =================
 block outline                             543.618 by 284.310 um         ``top-route-2``
 partition outline                         107.892 by 109.080 um         ``route-3``
-clock insertion, block pin to any sink    457.7 ps (SS), 285.8 ps (FF)  ``flat-7``
-clock skew within a level, across levels  36.4 ps, 48.4 ps (SS)         ``flat-7``
-setup and hold, flat, functional mode     +11.5 ps (SS), +8.2 ps (FF)   ``flat-7``
-partition power, workload run             50.2 mW, 40.0 mW in macros    ``signoff-9``
-partition static IR drop                  0.89%                         ``signoff-9``
-block power, workload run                 454.4 mW                      ``top-signoff-9``
-hold buffers, top and partition           4.95%, 4.2% of cell area      ``top-route-7``
-SLVT share, top and partition             4.8%, 0.7% of cells           ``top-route-7``
-scan chains                               8 of the top, 1,681 to        ``release-1``
+clock insertion, block pin to any sink    463.7 ps (SS), 285.3 ps (FF)  ``flat-8``
+clock skew within a level, across levels  36.4 ps, 55.8 ps (SS)         ``flat-8``
+setup and hold, flat, functional mode     +23.6 ps (SS), +8.5 ps (FF)   ``flat-8``
+partition power, workload run             50.2 mW, 40.0 mW in macros    ``signoff-11``
+partition static IR drop                  0.89%                         ``signoff-11``
+block power, workload run                 454.7 mW                      ``top-signoff-11``
+hold buffers, top and partition           5.33%, 4.2% of cell area      ``release-2``
+SLVT share, top and partition             5.5%, 0.7% of cells           ``release-2``
+scan chains                               8 of the top, 1,681 to        ``release-2``
                                           1,682 flops, and 4 in each
                                           partition, 1,473 to 1,474
 ========================================  ============================  =================
 
-Release 1.0 was signed off from a clean checkout in one ``make signoff`` under the sign-off command's release
-bars (run record ``release-1``). The partition's run (``signoff-9``) and the top's (``top-signoff-9``, 30
-checks) both say ``SIGNOFF PASS``, the top with setup +23.7 ps at SS on ``out_ready[4]`` and hold +3.7 ps at
-FF on ``out_ready[1]``, and flat timing, the clock report, the scan shift and the four-state reset
+Release 1.1 was signed off from a clean checkout in one ``make signoff`` under the sign-off command's release
+bars (run record ``release-2``). The partition's run (``signoff-11``) and the top's (``top-signoff-11``, 30
+checks) both say ``SIGNOFF PASS``, the top with setup +28.4 ps at SS on ``out_ready[3]`` and hold +6.6 ps at
+FF on ``out_ready[0]``, and flat timing, the clock report, the scan shift and the four-state reset
 simulations pass on the same layouts. The clock report (*Clock report*) gives each partition's and each
 macro's insertion delay, the skew and the boundary slack of every partition instance from flat extracted
 timing.
 
-The ``out_ready`` inputs have the narrowest hold margin of the block (+3.7 ps at FF in ``top-signoff-9``,
-about 20 ps more in flat timing, a gap taken apart in the run record ``correlation-1``), because each goes
+The ``out_ready`` inputs have the narrowest hold margin of the block (+6.6 ps at FF in ``top-signoff-11``,
+about 19 ps more in flat timing, a gap taken apart in the run record ``correlation-1``), because each goes
 from its input buffer straight into a partition, so the chip must hold them to the minimum input delay of 0 ps
 in the port table.

@@ -653,8 +653,8 @@ and it stays within the 60 ps skew of the level.
 
 The clock report (``make clock-report``) gives the insertion delay to each
 partition and to each macro, with the skew within and across levels, from flat
-extracted timing. On the routed levels (``flat-7``) the insertion delay is at
-most 457.7 ps at SS, and the skew is 36.4 ps within a level and 48.4 ps across
+extracted timing. On the routed levels (``flat-8``) the insertion delay is at
+most 463.7 ps at SS, and the skew is 36.4 ps within a level and 55.8 ps across
 levels.
 
 Power
@@ -960,7 +960,7 @@ Every run of the top-level testbench passes in the sign-off bench run. The
 models found no error and every seeded fault, as their documents record. Flat
 timing and the clock report read the routed netlists and extracted parasitics
 of both levels. They meet setup and hold in both modes at both corners
-(``flat-7``), and *Clock report* gives the figures. Figures that involve the
+(``flat-8``), and *Clock report* gives the figures. Figures that involve the
 SRAM macros rest on the macro's typical view, timed with 10% derates at every
 corner, and are estimates.
 

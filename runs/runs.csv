@@ -53,3 +53,9 @@ correlation-2,rsq_top,"spine_inputs and credit setup gaps at SS taken apart on f
 signoff-9,rsq_egress,"release run: route-4 rebuilt byte for byte from a clean checkout of 7f0cb36 (SIGNOFF PASS under the release bars)",0.0355,0.000,0.0104,,0,4073.6,release-1.rst
 top-signoff-9,rsq_top,"release run: top-route-7 rebuilt byte for byte (SIGNOFF PASS under the release bars, 30 checks); DRC seeds 3 and 4 pass",0.0237,0.000,0.0037,139,0,9854,release-1.rst
 flat-7,rsq_top,flat timing and clock report of the release build (met; figures equal to flat-6),0.0115,0.000,0.0082,,0,,release-1.rst
+top-route-8,rsq_top,"layout after the reset mend (allocator and out_valid wait for the partitions; router clean)",0.0172,0.000,0.0085,89,0,9832.2,top-route-8.rst
+signoff-10,rsq_egress,"full sign-off with --record on route-4 rebuilt byte for byte (SIGNOFF PASS)",0.0355,0.000,0.0104,,0,4073.6,top-route-8.rst
+top-signoff-10,rsq_top,"full sign-off with --record on top-route-8 (28 pass; levels failed on a comment edited after the partition's run)",0.0284,0.000,0.0066,89,0,9832.2,top-route-8.rst
+signoff-11,rsq_egress,"release run: route-4 rebuilt byte for byte from a clean checkout of 14d726e (SIGNOFF PASS under the release bars; lock N/A, passed alone)",0.0355,0.000,0.0104,,0,4073.6,release-2.rst
+top-signoff-11,rsq_top,"release run: top-route-8 rebuilt byte for byte (SIGNOFF PASS under the release bars, 29 checks; lock N/A, passed alone); DRC seeds 3 and 4 pass",0.0284,0.000,0.0066,89,0,9832.2,release-2.rst
+flat-8,rsq_top,flat timing and clock report of the release build (met),0.0236,0.000,0.0085,,0,,release-2.rst
