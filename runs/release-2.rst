@@ -24,7 +24,6 @@ figures with ``runs/signoff.csv`` (``record``, 15 and 19 figures within 2%). The
 .. code-block:: text
 
    signoff 1.6d: rsq_egress (block, asap7)
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        36 of 36 items passed, 131 s
    PASS  drc          3 of 3 items passed, 468 s
    PASS  ir           2 of 2 items passed, 549 s

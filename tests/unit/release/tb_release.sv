@@ -232,7 +232,7 @@ module tb_release;
     end
   end
 
-  // stimulus helpers, called between rising edges
+  // stimulus tasks, called between rising edges
   function automatic void send_beat(int plane, logic first, logic [BEAT_BITS-1:0] data, int gap);
     drive_data[plane].push_back(data);
     drive_first[plane].push_back(first);
