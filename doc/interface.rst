@@ -306,12 +306,13 @@ Time base
 
 ``time_sync`` must be high for one cycle in every cycle in which T is 0, that
 is every 2^16 cycles. The block counts the time itself between pulses, so a
-missing pulse changes nothing. A pulse in any other cycle steps the count,
-because the block takes that cycle as time 0. Held cells keep their keys, so
-every release moves by the size of the step. Order and release time are
-guaranteed across a step for every held cell that stays within L1 to L4 with
-the new time, except that a cell whose release cycle under the old time is
-before the pulse may still leave at its old time.
+missing pulse changes nothing. A pulse in any other cycle steps the count:
+the block keeps the old count in that cycle and takes the next one as time 1.
+Held cells keep their keys, so every release moves by the size of the step.
+Order and release time are guaranteed across a step for every held cell that
+stays within L1 to L4 with the new time, except that a cell whose release
+cycle under the old time is not after the pulse may still leave at its old
+time.
 
 After reset the time is unknown until the first ``time_sync`` and ``in_ready``
 is held low until then (see `Reset of the block alone`_). The partitions see
@@ -567,7 +568,7 @@ Where requests meet
    * - time base
      - ``time_sync`` during traffic
      - a pulse at time 0 changes nothing, and any other pulse steps the time
-       of every held cell
+       from the next cycle on, as under `Time base`_
    * - ``in_error`` of one plane
      - two cells ended by consecutive beats
      - two pulses in consecutive cycles

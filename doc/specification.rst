@@ -307,7 +307,9 @@ Time base
 The fabric time T(c) counts cycles modulo 2^16. ``time_sync`` is high in cycle
 c exactly when T(c) is 0. It is captured in a port register, and the counter
 in ``rsq_time_base`` is set to 1 in the cycle after that register is high and
-otherwise advances by one. The count is registered to every partition's
+otherwise advances by one. A pulse in a cycle p whose count is not 0 therefore
+leaves the count of p as it was, and the count of p+1 is 1; the table and the
+eligibility rule below read T as that count. The count is registered to every partition's
 ``time_now`` pin, and captured there once more.
 
 .. list-table::
