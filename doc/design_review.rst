@@ -101,7 +101,10 @@ Findings on the plan
        inside the west column, where about 2,800 crossbar nets cross its
        middle. Padding the crossbar's gates stayed within the spread of
        placer seeds (``top-global-route-3``, not adopted). On
-       ``top-route-8`` the overflow is 89, router clean.
+       ``top-route-8`` the overflow is 89, router clean. A west column of
+       90 um halved it over three seeds but not to zero, and its die exceeds
+       the die area; routability-driven placement and narrower channels did
+       not lower it (``top-global-route-4``, not adopted).
    * - R8
      - A 500 ps output budget on the partition's output link left the top
        70 ps from partition pin to port, not the 462 ps stated.

@@ -59,3 +59,5 @@ top-signoff-10,rsq_top,"full sign-off with --record on top-route-8 (28 pass; lev
 signoff-11,rsq_egress,"release run: route-4 rebuilt byte for byte from a clean checkout of 14d726e (SIGNOFF PASS under the release bars; lock N/A, passed alone)",0.0355,0.000,0.0104,,0,4073.6,release-2.rst
 top-signoff-11,rsq_top,"release run: top-route-8 rebuilt byte for byte (SIGNOFF PASS under the release bars, 29 checks; lock N/A, passed alone); DRC seeds 3 and 4 pass",0.0284,0.000,0.0066,89,0,9832.2,release-2.rst
 flat-8,rsq_top,flat timing and clock report of the release build (met),0.0236,0.000,0.0085,,0,,release-2.rst
+top-global-route-4,rsq_top,"global route trials: routability-driven placement (93), west column 90 um at seeds 1 to 3 (67, 43, 59; die over the area target), 100 um (92), 90 um with 6.667 um channels (two seeds failed, 98); not adopted",0.0260,0.000,0.0021,67,,,top-global-route-4.rst
+top-route-9,rsq_top,"route trial: west column 90 um at seed 1, router clean; flow final report (not adopted, die over the area target)",0.0123,0.000,0.0093,67,0,,top-global-route-4.rst
