@@ -36,7 +36,7 @@ test-function:
 	$(SIGNOFF) run signoff/rsq_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top_function -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/rsq_egress.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_egress_function -j $(SIGNOFF_JOBS)
 
-test-units: test-heap test-egress test-top test-release test-reset test-xprop check-selftest gate-selftest
+test-units: test-heap test-egress test-top test-release test-reset test-time-step test-xprop check-selftest gate-selftest
 
 # each level as far as its flow reaches in CI, then the checks on what it built
 CI_EGRESS_STAGE ?= layout-egress
