@@ -331,7 +331,10 @@ eligibility rule below read T as that count. The count is registered to every pa
 
 The eligibility test in cycle c therefore uses T(c-3). The root is eligible
 when (T(c-3) - key - eq_delay) modulo 2^16 is below 2^15, where eq_delay is the
-value in the partition's ``cfg_eq_delay`` pin register. The configuration
+value in the partition's ``cfg_eq_delay`` pin register. Across a step in cycle
+p the tests of p+2 and p+3 still see the old counts. A root due in p-1 or
+earlier therefore passes both, and a root due in p passes only the test of p+3,
+which an extraction reads in one of the two heap phases only. The configuration
 register drives the ``cfg_eq_delay`` pins directly. A write whose second beat
 is accepted in cycle w is in the header check stage in w+1 and in the
 configuration register from w+2, so the pin register holds it and the tests
