@@ -61,3 +61,4 @@ top-signoff-11,rsq_top,"release run: top-route-8 rebuilt byte for byte (SIGNOFF 
 flat-8,rsq_top,flat timing and clock report of the release build (met),0.0236,0.000,0.0085,,0,,release-2.rst
 top-global-route-4,rsq_top,"global route trials: routability-driven placement (93), west column 90 um at seeds 1 to 3 (67, 43, 59; die over the area target), 100 um (92), 90 um with 6.667 um channels (two seeds failed, 98); not adopted",0.0260,0.000,0.0021,67,,,top-global-route-4.rst
 top-route-9,rsq_top,"route trial: west column 90 um at seed 1, router clean; flow final report (not adopted, die over the area target)",0.0123,0.000,0.0093,67,0,,top-global-route-4.rst
+time-step-1,rsq_top,"unit bench of a time_sync step at counts 400 and 401, both simulators: pass; two changed copies of the time base fail",,,,,,,time-step-1.rst
